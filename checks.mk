@@ -58,3 +58,8 @@ check-port-clocks:
 
 check-cases: place
 	tests/cases/run_cases.sh
+
+# IR feed points of the sign-off configuration, from the power grid
+.PHONY: feed-points
+feed-points: pdn
+	env FEED_DB=$(BUILD)/4_pdn.odb openroad -exit -no_init scripts/feed_points.tcl | grep -E "^(feed_points|sources)"
