@@ -299,7 +299,11 @@ SNAPSHOT_BUSY falls and SNAPSHOT_VALID rises. A clear command clears
 CLEAR_ABORTED and sets CLEAR_BUSY. The core clears all eight counters in one
 cycle, and CLEAR_BUSY falls when the acknowledge returns. A command written
 with both bits set starts both. A command bit written while its busy bit is
-set is ignored.
+set is ignored. Since the request and its acknowledge each pass a two-flop
+synchronizer, a busy bit set by a command stays set at least until the third
+fabric_clk edge after the edge that ends the command's write data phase: a
+repeated command whose data phase ends at the second or third edge is
+ignored.
 
 Snapshot registers (0x10 to 0x30)
 
