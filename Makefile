@@ -20,9 +20,9 @@ SDC := $(sort $(wildcard flow/constraints/*.sdc))
 COMMON := flow/scripts/common.tcl flow/scripts/libraries.tcl $(SDC)
 
 .PHONY: flow synth floorplan taps pdn scan gplace spares stitch place timing picture congestion ir do-synth \
-	cts grt route final gds spef timing_final clocks_final picture_final
+	cts grt route spef_route eco final gds spef timing_final clocks_final picture_final reserve handoff
 
-flow: place timing congestion ir picture timing_final clocks_final picture_final
+flow: place timing congestion ir picture timing_final clocks_final picture_final reserve handoff
 
 # Synthesis
 synth:
@@ -111,8 +111,17 @@ route: grt
 		$(OPENROAD) flow/scripts/route.tcl
 	@grep -E "^route:" $(BUILD)/logs/route.log
 
-final: route
-	@$(RUN) final $(BUILD)/final.odb $(BUILD)/12_route.odb flow/scripts/final.tcl flow/scripts/spare_wires.tcl $(COMMON) -- \
+spef_route: route
+	@$(RUN) spef_route $(BUILD)/12_route.spef $(BUILD)/12_route.odb flow/scripts/extract.tcl $(COMMON) -- \
+		env STAGE=12_route $(OPENROAD) flow/scripts/extract.tcl
+
+eco: spef_route
+	@$(RUN) eco $(BUILD)/13_eco.odb $(BUILD)/12_route.odb $(BUILD)/12_route.spef flow/scripts/eco.tcl $(COMMON) -- \
+		$(OPENROAD) flow/scripts/eco.tcl
+	@grep -E "^eco:" $(BUILD)/logs/eco.log
+
+final: eco
+	@$(RUN) final $(BUILD)/final.odb $(BUILD)/13_eco.odb flow/scripts/final.tcl flow/scripts/spare_wires.tcl $(COMMON) -- \
 		$(OPENROAD) flow/scripts/final.tcl
 	@grep -E "^final:|^check: spare" $(BUILD)/logs/final.log
 
@@ -139,6 +148,20 @@ clocks_final: spef
 		env CHECK_SPEF_SS=$(BUILD)/final.spef CHECK_SPEF_FF=$(BUILD)/final.spef \
 		scripts/report_port_clocks.sh $(BUILD)/final.odb $(CURDIR)/$(BUILD)/port_clocks
 	@grep -h "^port_clocks: .*core_clk\|^port_clocks: .*fabric_clk" $(BUILD)/logs/clocks_final.log
+
+reserve: final timing_final
+	@$(RUN) reserve $(BUILD)/reports/a1_reserve.csv $(BUILD)/final.odb flow/scripts/report_reserve.tcl $(COMMON) -- \
+		$(OPENROAD) flow/scripts/report_reserve.tcl
+	@grep -h "^reserve:" $(BUILD)/logs/reserve.log
+	@grep -h "second_valid register" $(BUILD)/logs/timing_final_ss.log
+
+# Views for chip integration
+handoff: gds timing_final
+	@$(RUN) handoff_ss build/handoff/genkwa_itp_ss.lib $(BUILD)/final.odb $(BUILD)/final.spef $(BUILD)/final.gds \
+		flow/scripts/handoff.tcl $(COMMON) -- env CORNER=SS $(OPENROAD) flow/scripts/handoff.tcl
+	@$(RUN) handoff_ff build/handoff/genkwa_itp_ff.lib $(BUILD)/final.odb $(BUILD)/final.spef \
+		flow/scripts/handoff.tcl $(COMMON) -- env CORNER=FF $(OPENROAD) flow/scripts/handoff.tcl
+	@grep -h "^handoff:" $(BUILD)/logs/handoff_ss.log $(BUILD)/logs/handoff_ff.log
 
 picture_final: gds
 	@$(RUN) picture_final $(BUILD)/final.png $(BUILD)/final.gds flow/scripts/picture_routed.py -- \

@@ -20,7 +20,7 @@ mutants:
 	$(SIGNOFF) --only coverage,mutants -j 4 --out build/signoff/mutants
 
 # Whole sign-off: rebuild to GDS, run the command and the own checks
-signoff: gds timing_final
+signoff: gds timing_final clocks_final reserve handoff picture_final
 	$(MAKE) --no-print-directory signoff-run
 	$(MAKE) --no-print-directory checks CHECK_DB=$(BUILD)/final.odb
 	$(MAKE) --no-print-directory check-port-clocks CTS_DB=$(BUILD)/final.odb

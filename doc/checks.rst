@@ -300,3 +300,35 @@ Limitations
 - The port register figures use placement estimates unless a SPEF is given,
   and timing that involves the SRAM rests on its typical-only view, so such
   figures are estimates.
+
+Surviving mutants
+-----------------
+
+The sign-off command draws the mutants; the bench answers them. Run
+``signoff run --only coverage,mutants`` at commit ``d9d685b`` caught 29 of
+30 mutants over all modules and 19 of 20 in control logic, with 100% of lines
+and branches covered. Two mutants survive. Both change the response logic of
+lookup port 0 only in table states that no sequence of inputs reaches, which
+was argued from the update rules below and not proved: the command's own
+proof cuts the SRAMs out, so their contents are free there.
+
+======================================= ================================================================
+Mutant                                  Why no input shows it
+======================================= ================================================================
+``itp_lookup_port.v:172``,              Slot 3 of a bank-1 way counts as valid for the runner-up pick.
+``results[400]`` stuck at 1 in the      It changes the output only if slot 3 is invalid and holds a
+``slot_second`` term                    non-zero target. A slot becomes invalid only through
+                                        initialization or allocation, which both write the whole slot
+                                        as zero, so an invalid slot always holds target zero.
+``itp_lookup_port.v:145``,              Drops or inverts one term of the two-valid-slots test of bank 1.
+``valid1[1]`` inverted in               The valid slots of a way always form a prefix (slot 0, then 1,
+``two_valid1``                          then 2, then 3), since a replacement takes the lowest invalid
+                                        slot first and no update clears one slot. On those four patterns
+                                        the mutated and the true test agree.
+======================================= ================================================================
+
+Earlier survivors were answered by bench changes: the busy gate of the
+snapshot command (``itp_ahb_regs.v:111``) by a command repeated two and three
+fabric cycles after the first, and the weakest-slot search
+(``itp_bank.v:412`` and ``:415``) by weakest-slot patterns under every order
+of distinct counters and every set of tied minimums.

@@ -45,6 +45,8 @@ picture       ``9_place.png``                placement and density pictures     
 cts           ``10_cts.odb``                 clock trees, setup and hold repair       285 s
 grt           ``11_grt.odb``                 global route, repair on its wires        968 s
 route         ``12_route.odb``               detailed route                           2,833 s
+spef_route    ``12_route.spef``              extraction of the routed block           not yet
+eco           ``13_eco.odb``                 hold and setup ECO, touched nets routed  not yet
 final         ``final.odb``, ``final.def``   fill cells, final database               64 s
 gds           ``final.gds``                  GDS stream                               6 s
 spef          ``final.spef``                 extraction                               26 s

@@ -2,7 +2,7 @@
 
 source flow/scripts/common.tcl
 set ::clock_tree_built 1
-open_stage 12_route
+open_stage 13_eco
 
 # Fill every free site, decap first, and keep the taps
 # Each gap takes fill of its neighbours' Vt, so every flavour is offered.

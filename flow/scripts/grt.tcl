@@ -16,8 +16,10 @@ global_route -verbose -congestion_report_file $build_dir/reports/11_grt_congesti
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
+# Slew gets a margin, since high-fanout nets such as the scan enable branches came out of extraction
+# up to 8% above their Liberty limit (run r06).
 global_route -start_incremental
-repair_design
+repair_design -slew_margin 15
 repair_timing -setup -setup_margin 0 -repair_tns 100
 repair_timing -hold -hold_margin 15 -max_buffer_percent 10
 detailed_placement

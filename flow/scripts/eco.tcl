@@ -1,0 +1,229 @@
+# Genkwa-ITP hold ECO on the routed block
+# Hold misses left after routing are repaired by moving cells on the failing paths to a slower
+# threshold voltage (SLVT to LVT, LVT to RVT). The flavours of a cell share its layout, so no wire
+# changes and no route is needed. A swap stays only if the cell keeps its setup reserve.
+#
+# A first version inserted hold buffers and rerouted their nets; the router then stopped with DRT-1231
+# on the scan input of a flop next to a new buffer, whose pin kept no access point among the routed wires.
+
+source flow/scripts/common.tcl
+set ::env(CORNER) {SS FF}
+set ::clock_tree_built 1
+open_stage 12_route
+file mkdir $build_dir/reports
+
+# ASAP7 has one set of extraction rules, so the routed block's SPEF serves both corners.
+foreach view {SS FF} {
+    read_spef -corner $view $build_dir/12_route.spef
+}
+
+# Hold must reach the margin; a swapped cell must keep this much setup slack on its pins.
+set hold_margin 6.0
+set setup_reserve 30.0
+
+proc eco_slacks {label} {
+    set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+    set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+    puts [format "eco: %s: worst setup %.1f ps, worst hold %.1f ps" $label $setup $hold]
+    return [list $setup $hold]
+}
+
+# The slower flavour of a master, or nothing
+proc slower_master {master_name} {
+    foreach {from to} {_ASAP7_75t_SL _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_R} {
+        if {[string match *$from $master_name]} {
+            set name [string range $master_name 0 end-[string length $from]]$to
+            if {[[ord::get_db] findMaster $name] ne "NULL"} {
+                return $name
+            }
+            return {}
+        }
+    }
+    return {}
+}
+
+# Setup slack at a cell's signal pins in ps
+proc cell_setup_slack {inst} {
+    set worst 1e9
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] ne "SIGNAL" || [$iterm getNet] eq "NULL"} continue
+        set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+        set slack [get_property $pin slack_max]
+        if {$slack ne "INF" && $slack ne ""} {
+            set worst [expr {min($worst, [sta::time_sta_ui $slack])}]
+        }
+    }
+    return $worst
+}
+
+lassign [eco_slacks "routed block"] setup_before hold_before
+set block [ord::get_db_block]
+set swaps 0
+set kept_swaps {}
+for {set round 1} {$round <= 4} {incr round} {
+    set ends [find_timing_paths -path_delay min -group_path_count 10000 -endpoint_path_count 1 \
+        -slack_max $hold_margin -sort_by_slack]
+    puts "eco: round $round, [llength $ends] endpoints below $hold_margin ps of hold slack"
+    if {![llength $ends]} break
+    # A swap updates the timing and frees every path found before it, so paths are found by endpoint name.
+    set endpoints [lmap path_end $ends {get_full_name [$path_end pin]}]
+    set changed 0
+    foreach endpoint $endpoints {
+        set path_end [lindex [find_timing_paths -path_delay min -to [sta::find_pin $endpoint]] 0]
+        # cells that drive the data path, from the launching register onwards
+        # The path holds the launching clock's tree ahead of its startpoint, which stays as it is.
+        set cells {}
+        set start [get_full_name [get_property $path_end startpoint]]
+        set launched 0
+        foreach pin [lreverse [[$path_end path] pins]] {
+            if {[get_full_name $pin] eq $start} {
+                set launched 1
+            }
+            if {!$launched} continue
+            if {[get_property $pin direction] ne "output" || [get_property $pin is_port]} continue
+            set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+            if {[string match clk* [$inst getName]] || [$inst isDoNotTouch]} continue
+            lappend cells $inst
+        }
+        # the capturing register last, whose slower flavour has a longer hold window on some inputs and
+        # a shorter one on others, so the slack decides
+        set capture [sta::sta_to_db_inst [get_cells -of_objects [$path_end pin]]]
+        if {![$capture isDoNotTouch]} {
+            lappend cells $capture
+        }
+        foreach inst $cells {
+            set slack [sta::time_sta_ui [[lindex [find_timing_paths -path_delay min -to [sta::find_pin $endpoint]] 0] slack]]
+            if {$slack >= $hold_margin} break
+            set old [[$inst getMaster] getName]
+            set new [slower_master $old]
+            if {$new eq ""} continue
+            replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells */$new] 0]
+            set after [sta::time_sta_ui [[lindex [find_timing_paths -path_delay min -to [sta::find_pin $endpoint]] 0] slack]]
+            if {$after <= $slack || [cell_setup_slack $inst] < $setup_reserve} {
+                replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells */$old] 0]
+                continue
+            }
+            incr swaps
+            incr changed
+            lappend kept_swaps [list [$inst getName] $old $new]
+        }
+    }
+    if {!$changed} break
+}
+
+foreach swap $kept_swaps {
+    puts "eco: swapped [join $swap { }]"
+}
+puts "eco: $swaps cells moved to a slower flavour"
+eco_slacks "after the swaps"
+set left [find_timing_paths -path_delay min -group_path_count 10000 -endpoint_path_count 1 -slack_max 0 -sort_by_slack]
+foreach path_end $left {
+    puts [format "eco: hold still short at %s, %.1f ps" [get_full_name [$path_end pin]] [sta::time_sta_ui [$path_end slack]]]
+}
+
+# Slew on the extracted wires
+# Global route's estimate left some high-fanout nets (scan enable branches among them) above the
+# Liberty slew limit once extracted. repair_design splits them with a margin.
+set slew_margin 10
+set slew_faults [sta::max_slew_violation_count]
+puts "eco: $slew_faults pins over their slew limit on the extracted wires"
+
+# Buffers for slew, and for hold where no swap could help, such as a scan hop from a kept spare flop:
+# only their nets are routed again, and new cells keep a site from their neighbours.
+if {[llength $left] || $slew_faults} {
+    set before {}
+    foreach inst [$block getInsts] {
+        dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName] [$inst getOrient]]
+    }
+    global_route -start_incremental
+    repair_design -slew_margin $slew_margin
+    repair_timing -hold -hold_margin 1 -max_buffer_percent 1
+    set locked {}
+    set new_names {}
+    foreach inst [$block getInsts] {
+        if {![dict exists $before [$inst getName]]} {
+            lappend new_names [$inst getName]
+        } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    if {[llength $new_names]} {
+        set_placement_padding -instances [get_cells $new_names] -left 1 -right 1
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
+
+    # nets on a new or changed cell lose their wires
+    set touched {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $before $name] && [dict get $before $name] eq \
+                [list [$inst getLocation] [[$inst getMaster] getName] [$inst getOrient]]} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+            dict set touched [$net getName] $net
+        }
+    }
+    dict for {name net} $touched {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    puts "eco: [llength $new_names] new cells, [dict size $touched] nets to route again"
+    global_route -end_incremental -verbose
+    global_connect
+
+    # The router can stop on a pin without an access point among the routed wires (DRT-1231), also on a
+    # net that the ECO did not touch. The nets of that pin's cell then lose their wires, and it runs again.
+    for {set attempt 1} {1} {incr attempt} {
+        utl::teeStringBegin
+        set failed [catch {detailed_route -droute_end_iter 30 -save_guide_updates \
+                               -output_drc $build_dir/reports/13_eco_drc.rpt -verbose 1} message]
+        set text [utl::teeStringEnd]
+        if {!$failed} break
+        if {$attempt >= 4 || ![regexp {Pin (\S+) does not have access point} $text -> pin_name]} {
+            error "eco: detailed route failed: $message"
+        }
+        set inst_name [file dirname $pin_name]
+        set inst [$block findInst $inst_name]
+        if {$inst eq "NULL"} {
+            error "eco: detailed route stopped at $pin_name, whose cell is not in the block"
+        }
+        # the pin's own net first, every net of its cell if the same pin stops the router again
+        set stopped_before [expr {[info exists stopped_pins] && $pin_name in $stopped_pins}]
+        lappend stopped_pins $pin_name
+        set cleared 0
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+            if {!$stopped_before && [[$iterm getMTerm] getName] ne [file tail $pin_name]} continue
+            set wire [$net getWire]
+            if {$wire ne "NULL"} {
+                odb::dbWire_destroy $wire
+                incr cleared
+            }
+        }
+        puts "eco: route attempt $attempt stopped at $pin_name; $cleared nets of its cell lose their wires"
+    }
+    set markers 0
+    if {[file exists $build_dir/reports/13_eco_drc.rpt]} {
+        set report [open $build_dir/reports/13_eco_drc.rpt]
+        set markers [regexp -all -line {^\s*violation type:} [read $report]]
+        close $report
+    }
+    puts "eco: $markers router violations left"
+    if {$markers} {
+        error "the ECO route left $markers violations, see $build_dir/reports/13_eco_drc.rpt"
+    }
+}
+
+# The final extraction judges the repaired block (make timing_final).
+check_spares
+check_supplies 1
+save_stage 13_eco
