@@ -201,9 +201,9 @@ Layer   Shape            Width        Pitch      Connection
 M1, M2  rails            0.018 um     0.54 um    M1 to M2, M2 to M5
 M5      vertical straps  0.12 um      5.4 um     M5 to M6; M4 stripes of the SRAMs
 M6      horizontal       0.288 um     5.4 um     M6 to M7, V6 cuts 0.078 um apart
-M7      vertical         0.544 um     21.6 um    M7 to M8
-M8      horizontal       1.6 um       25 um      M8 to M9, V8 cuts 0.114 um apart
-M9      vertical, pins   1.6 um       25 um
+M7      vertical         0.8 um       10.8 um    M7 to M8
+M8      horizontal       2.0 um       10 um      M8 to M9, V8 cuts 0.114 um apart
+M9      vertical, pins   2.0 um       10 um
 ======= ================ ============ ========== ===================================
 
 The cut pitches are given to ``add_pdn_connect`` because pdngen's own V6
@@ -224,28 +224,23 @@ between bump rows.
 ======= =============== ======= ============
 Layer   Span            Drop    Share
 ======= =============== ======= ============
-M9      50 um           8.0 mV  M8 shares it
-M7      25 um           5.1 mV
-M6      21.6 um         1.7 mV
+M9      50 um           2.5 mV  M8 shares it
+M7      10 um           0.3 mV
+M6      10.8 um         0.4 mV
 M5      5.4 um          0.3 mV
-Sum                     15.1 mV of 21 mV
+Sum                     3.5 mV of 21 mV
 ======= =============== ======= ============
 
-This one-dimensional sum leaves about 6 mV for vias and the rails, and it
-ignores the current that spreads sideways, so it is an upper bound. OpenROAD's
-analysis of the placed block (``make ir``) with the SRAMs at 4 mW, the logic
-at the tool's default activity at the typical corner (42 mW in all) and bumps
-on a 50 um pitch gives:
-
-====== ================= =========
-Rail   Worst static drop Share
-====== ================= =========
-VDD    7.5 mV            1.08%
-VSS    7.7 mV            1.10%
-====== ================= =========
-
-These figures rest on the SRAM's assumed 4 mW and on default activity, not on
-the workload, so sign-off's own drop analysis decides.
+This one-dimensional sum ignores the vias, the rails and the current that
+spreads sideways. The first grid (M7 0.544 um at 21.6 um, M8 and M9 1.6 um
+at 25 um) had a sum of 15.1 mV by the same formula, but sign-off's analysis
+of the routed block on the workload's power (58.1 mW, run r06), with the
+feed points of the chip grid on M9, read 27.8 mV (3.97%) on VDD and 26.0 mV
+(3.71%) on VSS: about 11 mV even next to a feed point, and 20 to 28 mV over
+the SRAMs. M8 and M9 are therefore as dense as their 2 um width limit allows
+at a 10 um pitch, and M7, which signals hardly use, is 0.8 um at 10.8 um.
+Sign-off's own drop analysis decides; the figures of the new grid are in
+``runs/runs.rst``.
 
 Clocking
 --------

@@ -60,7 +60,7 @@ A dash means that the stage was not reached.
      - -
      - ``r04_clock_tree_global_route.rst``
    * - r05
-     - this commit
+     - 8b66114
      - GDS
      - +123.5 / +1,052.9 (extracted)
      - 0
@@ -69,3 +69,13 @@ A dash means that the stage was not reached.
      - 0 (router)
      - 5,256
      - ``r05_first_gds.rst``
+   * - r06
+     - 71a406c
+     - whole sign-off run
+     - +115.2 (worst of both, SS)
+     - 0
+     - -2.0
+     - 0
+     - 0 (router); GDS copy stale
+     - 5,255.3
+     - ``r06_first_signoff.rst``
