@@ -4,7 +4,7 @@ SIGNOFF := signoff run signoff/genkwa_itp.toml
 CHECK_DB ?= $(BUILD)/9_place.odb
 CHECK_OPENROAD := openroad -exit -no_init -threads 3
 
-.PHONY: ci bench mutants early signoff signoff-run checks check-floorplan check-scan check-spares check-slvt check-x-reset \
+.PHONY: ci bench mutants early signoff signoff-run signoff-record checks check-floorplan check-scan check-spares check-slvt check-x-reset \
 	check-scan-shift check-port-clocks check-cases
 
 # Test command of the README
@@ -20,13 +20,20 @@ mutants:
 	$(SIGNOFF) --only coverage,mutants -j 4 --out build/signoff/mutants
 
 # Whole sign-off: rebuild to GDS, run the command and the own checks
+# The own checks run even when the command fails, and make fails if either did.
 signoff: gds timing_final clocks_final reserve handoff picture_final
-	$(MAKE) --no-print-directory signoff-run
-	$(MAKE) --no-print-directory checks CHECK_DB=$(BUILD)/final.odb
-	$(MAKE) --no-print-directory check-port-clocks CTS_DB=$(BUILD)/final.odb
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-run || status=1; \
+	$(MAKE) --no-print-directory checks CHECK_DB=$(BUILD)/final.odb || status=1; \
+	$(MAKE) --no-print-directory check-port-clocks CTS_DB=$(BUILD)/final.odb || status=1; \
+	exit $$status
 
 signoff-run:
 	$(SIGNOFF) -j 8
+
+# After a change that moves the main figures: renew runs/signoff.csv, then commit it
+signoff-record:
+	$(SIGNOFF) -j 8 --record
 
 # Constraints and taps on the placed database
 early: place

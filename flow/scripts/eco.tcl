@@ -1,7 +1,8 @@
 # Genkwa-ITP hold ECO on the routed block
 # Hold misses left after routing are repaired by moving cells on the failing paths to a slower
-# threshold voltage (SLVT to LVT, LVT to RVT). The flavours of a cell share its layout, so no wire
-# changes and no route is needed. A swap stays only if the cell keeps its setup reserve.
+# threshold voltage (SLVT to LVT, LVT to RVT), and the capturing register to whichever flavour helps.
+# The flavours of a cell share its layout, so no wire changes and no route is needed. A swap stays
+# only if the cell keeps its setup reserve.
 #
 # A first version inserted hold buffers and rerouted their nets; the router then stopped with DRT-1231
 # on the scan input of a flop next to a new buffer, whose pin kept no access point among the routed wires.
@@ -40,6 +41,20 @@ proc slower_master {master_name} {
         }
     }
     return {}
+}
+
+# The other flavours of a master
+proc other_masters {master_name} {
+    if {![regexp {^(.*_ASAP7_75t_)(SL|L|R)$} $master_name -> stem flavour]} {
+        return {}
+    }
+    set names {}
+    foreach other {R L SL} {
+        if {$other ne $flavour && [[ord::get_db] findMaster $stem$other] ne "NULL"} {
+            lappend names $stem$other
+        }
+    }
+    return $names
 }
 
 # Setup slack at a cell's signal pins in ps
@@ -85,36 +100,90 @@ for {set round 1} {$round <= 4} {incr round} {
             if {[string match clk* [$inst getName]] || [$inst isDoNotTouch]} continue
             lappend cells $inst
         }
-        # the capturing register last, whose slower flavour has a longer hold window on some inputs and
-        # a shorter one on others, so the slack decides
+        # Data cells may only get slower. The capturing register comes last and may take any flavour,
+        # since a flavour's hold time on an input differs from its speed, so the slack decides.
+        set candidates {}
+        foreach inst $cells {
+            set new [slower_master [[$inst getMaster] getName]]
+            if {$new ne ""} {
+                lappend candidates [list $inst [list $new]]
+            }
+        }
         set capture [sta::sta_to_db_inst [get_cells -of_objects [$path_end pin]]]
         if {![$capture isDoNotTouch]} {
-            lappend cells $capture
+            lappend candidates [list $capture [other_masters [[$capture getMaster] getName]]]
         }
-        foreach inst $cells {
+        foreach candidate $candidates {
+            lassign $candidate inst masters
             set slack [sta::time_sta_ui [[lindex [find_timing_paths -path_delay min -to [sta::find_pin $endpoint]] 0] slack]]
             if {$slack >= $hold_margin} break
             set old [[$inst getMaster] getName]
-            set new [slower_master $old]
-            if {$new eq ""} continue
-            replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells */$new] 0]
-            set after [sta::time_sta_ui [[lindex [find_timing_paths -path_delay min -to [sta::find_pin $endpoint]] 0] slack]]
-            if {$after <= $slack || [cell_setup_slack $inst] < $setup_reserve} {
-                replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells */$old] 0]
-                continue
+            set best $old
+            set best_slack $slack
+            foreach new $masters {
+                replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells */$new] 0]
+                set after [sta::time_sta_ui [[lindex [find_timing_paths -path_delay min -to [sta::find_pin $endpoint]] 0] slack]]
+                if {$after > $best_slack && [cell_setup_slack $inst] >= $setup_reserve} {
+                    set best $new
+                    set best_slack $after
+                }
             }
+            replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells */$best] 0]
+            if {$best eq $old} continue
             incr swaps
             incr changed
-            lappend kept_swaps [list [$inst getName] $old $new]
+            lappend kept_swaps [list [$inst getName] $old $best]
         }
     }
     if {!$changed} break
 }
 
+# Last, the leaf clock buffers: the capturing leaf may get faster and the launching leaf slower, where
+# that lifts the block's worst hold slack and costs no setup slack anywhere.
+proc leaf_buffer {pin_name} {
+    set inst [sta::sta_to_db_inst [get_cells -of_objects [sta::find_pin $pin_name]]]
+    set clock [$inst findITerm CLK]
+    if {$clock eq "NULL" || [$clock getNet] eq "NULL"} {
+        return NULL
+    }
+    set driver [[$clock getNet] getFirstOutput]
+    return [expr {$driver eq "NULL" ? "NULL" : [$driver getInst]}]
+}
+set left [find_timing_paths -path_delay min -group_path_count 100 -endpoint_path_count 1 -slack_max 0 -sort_by_slack]
+set endpoints [lmap path_end $left {list [get_full_name [$path_end pin]] [get_full_name [get_property $path_end startpoint]]}]
+foreach pair $endpoints {
+    lassign $pair endpoint startpoint
+    foreach {pin direction} [list $endpoint faster $startpoint slower] {
+        set inst [leaf_buffer $pin]
+        if {$inst eq "NULL"} continue
+        set old [[$inst getMaster] getName]
+        set setup_now [sta::time_sta_ui [sta::worst_slack_cmd max]]
+        set hold_now [sta::time_sta_ui [sta::worst_slack_cmd min]]
+        set best $old
+        set best_hold $hold_now
+        foreach new [other_masters $old] {
+            set faster [expr {[string match *_SL $new] || ([string match *_L $new] && [string match *_R $old])}]
+            if {$faster != ($direction eq "faster")} continue
+            replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells */$new] 0]
+            set setup_after [sta::time_sta_ui [sta::worst_slack_cmd max]]
+            set hold_after [sta::time_sta_ui [sta::worst_slack_cmd min]]
+            if {$hold_after > $best_hold && $setup_after >= $setup_now} {
+                set best $new
+                set best_hold $hold_after
+            }
+        }
+        replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells */$best] 0]
+        if {$best ne $old} {
+            incr swaps
+            lappend kept_swaps [list [$inst getName] $old $best]
+        }
+    }
+}
+
 foreach swap $kept_swaps {
     puts "eco: swapped [join $swap { }]"
 }
-puts "eco: $swaps cells moved to a slower flavour"
+puts "eco: $swaps cells moved to another flavour"
 eco_slacks "after the swaps"
 set left [find_timing_paths -path_delay min -group_path_count 10000 -endpoint_path_count 1 -slack_max 0 -sort_by_slack]
 foreach path_end $left {

@@ -27,6 +27,8 @@ global_route -end_incremental -verbose
 
 # Repair hold again on the rerouted wires
 # The first round's reroute and the extracted wires took up to 15 ps of hold from the paths it repaired.
+# A margin of 25 ps ran out of buffers (RSZ-0060 after 3,853); the few hops that extraction takes
+# below zero are left to the ECO on the routed block.
 estimate_parasitics -global_routing
 report_worst_slack -min -digits 1
 global_route -start_incremental
