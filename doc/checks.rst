@@ -212,36 +212,37 @@ Sign-off judges that limit. This script only reports the figures, and it
 fails when a corner, a clock or the port registers give no figures, or when
 the database has no clock tree.
 
-Results on the placed database
+Results on the routed database
 ------------------------------
 
-The figures below come from ``build/flow/9_place.odb`` as the flow had last
-written it when the checks were run.
+The figures below come from ``build/flow/final.odb`` of run r07 (``make
+checks CHECK_DB=build/flow/final.odb`` and ``make clocks_final``). The
+utilization check reads the placed database that the routed one came from.
 
 ======================== ================================================ =======
 Item                     Measured                                         Verdict
 ======================== ================================================ =======
-Utilization              50.60% (target 48 +-2)                           fail
-Core                     224.640 x 140.400 um, aspect 1.6000              pass
+Utilization              48.28% placed (target 48 +-2), 51.29% after the  pass
+                         tree and repair
+Core                     228.096 x 142.560 um, aspect 1.6000              pass
 Macros                   8 on the top edge, A ``MY`` and B ``R0``,        pass
                          channels 13.716 um
 Keep-out                 0 cells inside                                   pass
-Pin sides                1,426 signal ports, each on its edge             pass
-Routing layers           6 settings in ``flow/``, none above M7, not      pass
-                         routed yet
-Chains                   15 of 357 or 358 flops on core_clk, 1 of 63 on   pass
-                         fabric_clk, 5,424 of 5,424 registers
-Spare area               142.8 of 4,557.4 um2, 3.13%                      pass
-Spare reach              farthest site 13.69 um (19.12 um Manhattan)      pass
-Spare Vt                 96 groups, the 13 within 15 um of the 190        pass
-                         response registers LVT, the nearest other group
-                         at 15.40 um
-SLVT                     811 of 28,414 cells, 2.85%                       pass
-Reset with unknown state no control output unknown, lookup ports ready in pass
-                         cycle 259
+Pin sides                1,428 ports, each on its edge                    pass
+Routing layers           12 settings in ``flow/``, none above M7          pass
+Chains                   15 of 432 or 433 flops on core_clk, 1 of 63 on   pass
+                         fabric_clk, 6,548 of 6,548 registers
+Spare area               173.6 of 5,272.4 um2, 3.29%                      pass
+Spare reach              farthest site 13.73 um (19.09 um Manhattan)      pass
+Spare Vt                 96 groups, the 10 within 15 um of the 190        pass
+                         response registers LVT
+SLVT                     4,964 of 35,428 cells, 14.01%                    pass
+Reset with unknown state no control output unknown                        pass
 Scan shift               16 chains, walking one out after exactly the     pass
                          chain length, no wrong sample
-Port register clocks     no clock tree yet                                fail
+Port register clocks     core_clk worst 31.6 ps from the register mean    report
+                         at SS, 27.3 ps at FF (limit 62.5 ps); fabric_clk
+                         1.5 ps
 ======================== ================================================ =======
 
 Broken inputs

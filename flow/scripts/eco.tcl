@@ -199,7 +199,14 @@ puts "eco: $slew_faults pins over their slew limit on the extracted wires"
 
 # Buffers for slew, and for hold where no swap could help, such as a scan hop from a kept spare flop:
 # only their nets are routed again, and new cells keep a site from their neighbours.
-if {[llength $left] || $slew_faults} {
+# This round is off: on both routed blocks so far (runs r06 and r07) the incremental detailed route
+# stopped again and again on pins without an access point (DRT-1231), in cells it had not touched,
+# and did not finish within 25 minutes. The misses it would repair stay listed in signoff/pending.
+set route_eco [expr {[info exists ::env(ECO_ROUTE)] && $::env(ECO_ROUTE)}]
+if {!$route_eco && ([llength $left] || $slew_faults)} {
+    puts "eco: routed repair off; [llength $left] hold endpoints below 0 and $slew_faults slew pins are left"
+}
+if {$route_eco && ([llength $left] || $slew_faults)} {
     set before {}
     foreach inst [$block getInsts] {
         dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName] [$inst getOrient]]
