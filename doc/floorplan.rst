@@ -45,8 +45,8 @@ picture       ``9_place.png``                placement and density pictures     
 cts           ``10_cts.odb``                 clock trees, setup and hold repair       285 s
 grt           ``11_grt.odb``                 global route, repair on its wires        968 s
 route         ``12_route.odb``               detailed route                           2,833 s
-spef_route    ``12_route.spef``              extraction of the routed block           not yet
-eco           ``13_eco.odb``                 hold and setup ECO, touched nets routed  not yet
+spef_route    ``12_route.spef``              extraction of the routed block           22 s
+eco           ``13_eco.odb``                 hold ECO by flavour swaps                81 s
 final         ``final.odb``, ``final.def``   fill cells, final database               64 s
 gds           ``final.gds``                  GDS stream                               6 s
 spef          ``final.spef``                 extraction                               26 s
@@ -228,7 +228,7 @@ M9      50 um           2.5 mV  M8 shares it
 M7      10 um           0.3 mV
 M6      10.8 um         0.4 mV
 M5      5.4 um          0.3 mV
-Sum                     3.5 mV of 21 mV
+Sum                     3.5 mV  of 21 mV
 ======= =============== ======= ============
 
 This one-dimensional sum ignores the vias, the rails and the current that
@@ -239,8 +239,10 @@ feed points of the chip grid on M9, read 27.8 mV (3.97%) on VDD and 26.0 mV
 (3.71%) on VSS: about 11 mV even next to a feed point, and 20 to 28 mV over
 the SRAMs. M8 and M9 are therefore as dense as their 2 um width limit allows
 at a 10 um pitch, and M7, which signals hardly use, is 0.8 um at 10.8 um.
-Sign-off's own drop analysis decides; the figures of the new grid are in
-``runs/runs.rst``.
+On this grid sign-off read 13.0 mV (1.86%) on the workload's 58.2 mW (run
+r07). The 0.8 um M7 straps break M7's 0.64 um maximum width (40 markers of
+rule M7.W.2 in the same run), so they go back to 0.544 um at the 10.8 um
+pitch; that grid has not been run yet.
 
 Clocking
 --------

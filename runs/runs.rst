@@ -79,3 +79,13 @@ A dash means that the stage was not reached.
      - 0 (router); GDS copy stale
      - 5,255.3
      - ``r06_first_signoff.rst``
+   * - r07
+     - 763b367
+     - whole sign-off run, rebuilt
+     - +154.6 (worst of both, SS)
+     - 0
+     - +0.03
+     - 0
+     - 40 (M7.W.2), router 0
+     - 5,272.4
+     - ``r07_signoff_rebuilt.rst``
