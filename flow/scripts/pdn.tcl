@@ -17,9 +17,9 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 # The chip grid lands on M9 every 50 um, so M9 and M8 spread each landing's current over 25 um
-# either way: they are dense at the 2 um width limit, and M7 is dense too, since the drop of
-# 1.6 um straps 25 um apart and a 21.6 um M7 pitch was 3.97% (run r06).
-add_pdn_stripe -grid core -layer M7 -width 0.8 -spacing 0.128 -pitch 10.8 -offset 2.0
+# either way: they are dense at the 2 um width limit. M7 is dense too (a 21.6 um pitch read
+# 3.97% in run r06) and stays at 0.544 um, under the rule deck's 0.64 um maximum (M7.W.2).
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 2.0
 add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 0.5 -pitch 10.0 -offset 4.0
 add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 0.5 -pitch 10.0 -offset 4.0
 add_pdn_connect -grid core -layers {M1 M2}
