@@ -80,8 +80,15 @@ puts [format "gplace: fill stage of %d bits in %d columns of %d rows below %.3f 
 # Signals on M2 to M7 and clocks on M4 to M7, as the platform routes them; M1 holds the cell pins and rails
 set_routing_layers -signal M2-M7 -clock M4-M7
 
+# Hold the high-fanout nets, which get designed trees once the cells are placed
+source flow/scripts/fanout_tree.tcl
+hold_fanout_nets 32
+
 # Spread the cells over the free rows at a little above their mean density
 global_placement -timing_driven -density 0.60 -pad_left 1 -pad_right 1
+
+# The held nets take their trees in the placement stage; spare flops join scan_en before that.
+release_fanout_nets
 
 # Let the legalizer move the fill stage again
 foreach inst $fixed {
