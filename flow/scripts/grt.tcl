@@ -18,10 +18,13 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 # Slew gets a margin, since high-fanout nets such as the scan enable branches came out of extraction
 # up to 8% above their Liberty limit (run r06).
+# Hold repair may use the HB delay cells, as after the tree.
 global_route -start_incremental
 repair_design -slew_margin 15
 repair_timing -setup -setup_margin 0 -repair_tns 100
+unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_R]
 repair_timing -hold -hold_margin 15 -max_buffer_percent 10
+set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_R]
 detailed_placement
 global_route -end_incremental -verbose
 
@@ -32,7 +35,9 @@ global_route -end_incremental -verbose
 estimate_parasitics -global_routing
 report_worst_slack -min -digits 1
 global_route -start_incremental
+unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_R]
 repair_timing -hold -hold_margin 15 -max_buffer_percent 10
+set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_R]
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -verbose -congestion_report_file $build_dir/reports/11_grt_congestion_repair.rpt
