@@ -163,6 +163,6 @@ handoff: gds timing_final
 		flow/scripts/handoff.tcl $(COMMON) -- env CORNER=FF $(OPENROAD) flow/scripts/handoff.tcl
 	@grep -h "^handoff:" $(BUILD)/logs/handoff_ss.log $(BUILD)/logs/handoff_ff.log
 
-picture_final: gds
-	@$(RUN) picture_final $(BUILD)/final.png $(BUILD)/final.gds flow/scripts/picture_routed.py -- \
-		$(PYTHON_EXE) flow/scripts/picture_routed.py $(BUILD)/final.gds $(BUILD)/final.png
+picture_final: final
+	@$(RUN) picture_final $(BUILD)/final.png $(BUILD)/final.odb flow/scripts/picture.tcl flow/scripts/picture.py flow/scripts/picture.sh -- \
+		flow/scripts/picture.sh $(BUILD) final

@@ -1,10 +1,7 @@
 # Genkwa-ITP IR feed points
-# Prints the [power] sources of the sign-off configuration: points on the M9 straps
-# where the chip grid lands, on a 50 um pitch in x and y for each rail.
-# Usage: openroad -exit -no_init scripts/feed_points.tcl, with FEED_DB set to a database
-# that has the power grid (4_pdn.odb or later).
 
-set pitch 50.0
+# Read the grid
+# FEED_DB names a database with the power grid (4_pdn.odb or later).
 read_db $::env(FEED_DB)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -13,6 +10,8 @@ set y0 [expr {[$core yMin] / double($dbu)}]
 set y1 [expr {[$core yMax] / double($dbu)}]
 
 # Rows of landing points, centred on the core's height
+# The chip grid lands on the M9 straps every 50 um in x and y for each rail.
+set pitch 50.0
 set rows [expr {int(floor(($y1 - $y0) / $pitch)) + 1}]
 set first_y [expr {$y0 + (($y1 - $y0) - ($rows - 1) * $pitch) / 2.0}]
 

@@ -1,12 +1,14 @@
 # Genkwa-ITP hand-off views of one corner
-# Each corner is written in a session of its own, since with several corners loaded the fast view
-# would take the slow corner's delays. The SS session also writes the LEF, the netlist and the SDCs.
 
 source flow/scripts/common.tcl
 set handoff_dir [expr {[info exists ::env(HANDOFF_DIR)] ? $::env(HANDOFF_DIR) : "build/handoff"}]
 file mkdir $handoff_dir
 set read_lefs 0
 source flow/scripts/libraries.tcl
+
+# Refuse several corners
+# With several corners loaded the fast view would take the slow corner's delays, so each corner is
+# written in a session of its own. The SS session also writes the LEF, the netlist and the SDCs.
 if {[llength $corner] != 1} {
     error "handoff: one corner a session, CORNER is '$corner'"
 }

@@ -22,7 +22,7 @@ foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock]} {
         set class macro
-    } elseif {[$master getType] eq "CORE_WELLTAP"} {
+    } elseif {[$master getType] in {CORE_WELLTAP CORE_SPACER} || [regexp {^(FILLER|DECAP|TAP)} [$master getName]]} {
         continue
     } elseif {[string match spare_* [$inst getName]]} {
         set class spare

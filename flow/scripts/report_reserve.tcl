@@ -1,6 +1,4 @@
 # Genkwa-ITP A1 reserve report
-# Lists the spare groups and tie cells that a metal-only revision will use, with their positions,
-# in reports/a1_reserve.csv. The second_valid setup reserve is in logs/timing_final_ss.log.
 
 source flow/scripts/common.tcl
 set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "final"}]
@@ -11,6 +9,9 @@ file mkdir $build_dir/reports
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+
+# List the spare groups and tie cells with their positions
+# The second_valid setup reserve is reported by the final timing (logs/timing_final_ss.log).
 set out [open $build_dir/reports/a1_reserve.csv w]
 puts $out "kind,group,instance,master,x_um,y_um,orient,output_net"
 set groups {}
