@@ -153,7 +153,7 @@ reserve: final timing_final
 	@$(RUN) reserve $(BUILD)/reports/a1_reserve.csv $(BUILD)/final.odb flow/scripts/report_reserve.tcl $(COMMON) -- \
 		$(OPENROAD) flow/scripts/report_reserve.tcl
 	@grep -h "^reserve:" $(BUILD)/logs/reserve.log
-	@grep -h "second_valid register" $(BUILD)/logs/timing_final_ss.log
+	@grep -h "second_valid register\|counter-fed response" $(BUILD)/logs/timing_final_ss.log
 
 # Views for chip integration
 handoff: gds timing_final

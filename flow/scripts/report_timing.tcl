@@ -93,6 +93,36 @@ if {$corner eq "FF"} {
         }
     }
 
+    # Lookup response registers fed by the slot counters
+    # The A1 runner-up change taps the counter bits of both banks' results, so every response register
+    # that those bits reach keeps 50 ps of setup slack at SS.
+    set fed 0
+    set worst_slack 1e9
+    set worst_register ""
+    set response_registers [get_cells -filter "ref_name =~ SDFH*" u_lookup_port*/resp_*]
+    foreach cell $response_registers {
+        set data [get_pins -of_objects $cell -filter "name == D"]
+        set counter_fed 0
+        foreach start [get_fanin -to $data -startpoints_only -flat] {
+            if {[regexp {^u_bank[01]/result_data_q\[(\d+)\]} [get_full_name $start] -> bit] && $bit % 50 >= 46 && $bit % 50 <= 48} {
+                set counter_fed 1
+                break
+            }
+        }
+        if {!$counter_fed} continue
+        incr fed
+        set slack [sta::time_sta_ui [[lindex [find_timing_paths -to $data -path_delay max -group_path_count 1] 0] slack]]
+        if {$slack < $worst_slack} {
+            set worst_slack $slack
+            set worst_register [get_full_name $cell]
+        }
+    }
+    if {!$fed} {
+        error "no lookup response register is fed by a slot counter"
+    }
+    puts [format "timing: counter-fed response registers %d of %d, worst setup slack %.1f ps at %s" \
+        $fed [llength $response_registers] $worst_slack $worst_register]
+
     # Worst paths by endpoint
     puts "timing: worst paths (slack ps, logic levels, startpoint -> endpoint)"
     foreach group $groups {
