@@ -5,7 +5,7 @@ CHECK_DB ?= $(BUILD)/9_place.odb
 CHECK_OPENROAD := openroad -exit -no_init -threads 3
 
 .PHONY: ci bench mutants early signoff signoff-run signoff-record checks check-floorplan check-scan check-spares check-slvt check-x-reset \
-	check-scan-shift check-port-clocks check-cases
+	check-scan-shift check-port-clocks check-cases check-a1-metal check-a1-metal-bad prove prove-bad prove-reach
 
 # Test command of the README
 ci:
@@ -40,7 +40,7 @@ early: place
 	$(SIGNOFF) --early $(BUILD)/9_place.odb -j 4 --out build/signoff/early
 
 # Own checks
-checks: check-floorplan check-scan check-spares check-slvt check-x-reset check-scan-shift
+checks: check-floorplan check-scan check-spares check-slvt check-x-reset check-scan-shift check-a1-metal
 
 check-floorplan: place
 	env CHECK_DB=$(CHECK_DB) $(CHECK_OPENROAD) scripts/check_floorplan.tcl
@@ -54,6 +54,28 @@ check-spares: place
 check-slvt: place
 	env CHECK_DB=$(CHECK_DB) $(CHECK_OPENROAD) scripts/check_slvt.tcl
 
+# The A1 metal check reads a routed database, final.odb unless CHECK_DB is given
+A1_CHECK_DB = $(if $(filter command line environment,$(origin CHECK_DB)),$(CHECK_DB),$(BUILD)/final.odb)
+
+check-a1-metal: final
+	env CHECK_DB=$(A1_CHECK_DB) $(CHECK_OPENROAD) scripts/check_a1_metal.tcl
+
+# The A1 metal check on a copy with one spare input joined to its neighbour by M1
+# The target succeeds only when the check fails and names that join.
+check-a1-metal-bad: final
+	mkdir -p build/a1check
+	env BAD_SOURCE_DB=$(A1_CHECK_DB) BAD_DB=build/a1check/bad_a1_metal.odb $(CHECK_OPENROAD) scripts/make_bad_a1_metal.tcl
+	@status=0; \
+	env CHECK_DB=build/a1check/bad_a1_metal.odb $(CHECK_OPENROAD) scripts/check_a1_metal.tcl \
+		> build/a1check/bad_a1_metal.log 2>&1 || status=$$?; \
+	grep -E "^(CHECK|spare input:)|joined by M1 to" build/a1check/bad_a1_metal.log; \
+	if [ $$status -ne 0 ] && grep -q "spare_0_nand2_1/A is joined by M1 to spare_0_nand2_1/B" build/a1check/bad_a1_metal.log; then \
+		echo "CHECK a1_metal_bad PASS: the check fails on the joined copy"; \
+	else \
+		echo "CHECK a1_metal_bad FAIL: the check did not report the join (exit $$status)"; \
+		exit 1; \
+	fi
+
 check-x-reset:
 	scripts/sim_x_reset.sh
 
@@ -65,6 +87,18 @@ check-port-clocks:
 
 check-cases: place
 	tests/cases/run_cases.sh
+
+# Table invariant proof behind the two surviving lookup port mutants
+prove:
+	formal/prove.sh
+
+# The proof on RTL copies with one broken line each; succeeds only when every copy fails
+prove-bad:
+	formal/prove_bad.sh
+
+# Cover run of the proof's model past initialization, about half an hour
+prove-reach:
+	env PROVE_TASKS=reach formal/prove.sh rtl build/formal/reach
 
 # IR feed points of the sign-off configuration, from the power grid
 .PHONY: feed-points

@@ -4,9 +4,10 @@ Genkwa-ITP project checks
 The sign-off command judges timing, placement legality, taps, DRC, LVS, the
 power grid, IR drop and equivalence. Some targets of the block are outside
 it: the floorplan and scan targets, the spare groups, the SLVT share, the
-unknown state after reset, the scan shift through every chain and the clock
-figures at the port registers. The scripts below measure those and nothing
-that sign-off already judges.
+unknown state after reset, the scan shift through every chain, the clock
+figures at the port registers and the M1 metal that the metal-only revision
+A1 must leave alone. The scripts below measure those and nothing that
+sign-off already judges.
 
 Every check prints its progress, ends with exactly one line
 ``CHECK NAME PASS`` or ``CHECK NAME FAIL: reason``, and exits non-zero on a
@@ -20,8 +21,10 @@ Run every command from the project root. The layout checks take the database
 in ``CHECK_DB`` and read it with odb only, so they need no Liberty. The scan,
 spares and SLVT checks run on any database from ``8_stitch.odb`` on. The
 floorplan check needs a legalized placement (``9_place.odb`` or later),
-because global placement still leaves cells inside the keep-outs. Every
-command uses at most three threads.
+because global placement still leaves cells inside the keep-outs. The A1
+metal check needs a routed database, and its make target reads
+``build/flow/final.odb`` unless you give ``CHECK_DB``. Every command uses at
+most three threads.
 
 =========== ================================================================================== =======
 Check       Command                                                                            Time
@@ -37,6 +40,8 @@ slvt        ``CHECK_DB=build/flow/9_place.odb openroad -exit -no_init -threads 3
 x_reset     ``scripts/sim_x_reset.sh [RTL_DIR] [OUTPUT_DIR]``                                  1 s
 scan_shift  ``scripts/sim_scan_shift.sh [DATABASE] [OUTPUT_DIR]``                              35 s
 port_clocks ``scripts/report_port_clocks.sh DATABASE [OUTPUT_DIR]``                            40 s
+a1_metal    ``CHECK_DB=build/flow/final.odb openroad -exit -no_init -threads 3                 5 s
+            scripts/check_a1_metal.tcl``
 =========== ================================================================================== =======
 
 Output goes to ``build/checks/``. ``tests/cases/run_cases.sh`` builds the
@@ -212,6 +217,83 @@ Sign-off judges that limit. This script only reports the figures, and it
 fails when a corner, a clock or the port registers give no figures, or when
 the database has no clock tree.
 
+A1 metal
+--------
+
+``scripts/check_a1_metal.tcl`` checks that revision A1 can remake the
+connections it changes without touching M1 (specification, *Next revision*;
+design review, second review, case 5). It finds the pins by name and kind:
+
+=============== ===========================================================================
+Kind            Pins
+=============== ===========================================================================
+Spare input     Every signal input of a spare gate or flop (``spare_N_*``)
+Tie output      The output of each group's tie (``spare_N_tie``) and of the two tie cells
+                that drive the reserved snapshot bits
+Reserved bit    Every pin on the D net of ``reserved_snapshot_q[0]`` and ``[1]``, the
+                registers of SNAP_STATUS bits 3 and 4
+Runner-up valid Every pin on the D net of each lookup port's ``resp_second_valid_q``, where
+                change 1 gates the runner-up
+=============== ===========================================================================
+
+For every net of such a pin, the check decodes the routed wire with its
+patches and any special wiring. It then joins the M1 shapes that touch (the
+pins, M1 wires and patches, and the M1 pad of each V1 via) into islands.
+
+============================== ============================================================
+Item                           Limit
+============================== ============================================================
+M1 join                        No checked pin shares an M1 island with another pin
+Via pads                       Every V1 via pad that touches a checked pin lies inside that
+                               pin's M1 shape
+Reach                          A checked pin without an M2 shape has a via pad in its island
+Objects                        At least one pin of each kind, two reserved bits, and one
+                               runner-up valid register for each ``lookupN_resp_second_valid``
+============================== ============================================================
+
+A pad that leaves its pin adds M1 metal of its own, so A1 cannot remove or
+move that via without an M1 change. A1 can still keep such a via and cut the
+wire above it. The check reads the wire code itself, because odb's path
+iterator skips the router's patches, and it stops when its segments and vias
+differ from the iterator's on any net. A short, a virtual wire, an
+unexpected cell orientation, an unrouted database or a missing object also
+fails the check.
+
+Some nets are not checked. The runner-up select lines that change 1 gates
+(``slot_second``, eight for each lookup port) have no name in the flat
+netlist, so the check cannot find them. The slot counter nets, the drop
+pulses and the clear strobe that A1 taps stay connected and are not checked
+either. The three tie cells that synthesis made for constant logic are
+counted and not judged.
+
+Run ``make check-a1-metal``, or give the database as
+``make check-a1-metal CHECK_DB=...``. On ``final.odb`` of run r07 the check
+fails in 5 s:
+
+- No checked pin is joined to another by M1, and the 354 checked nets hold no
+  M1 wire or patch. Their 3,272 checked pins are reached through 2,702 via
+  pads, or on M2 where the cell has an M2 pin shape (580 pins, the flop data,
+  scan and enable inputs).
+- 854 of the 2,702 pads leave their pin's M1 shape, by 72 to 198 nm2 of a
+  396 nm2 pad: 779 on spare inputs, 74 on tie outputs (both reserved ties
+  among them) and one on the gate that drives ``resp_second_valid_q`` of
+  lookup port 0. On ``spare_0_oai21_2/A2`` the pad reaches 7 nm past the
+  side of the pin bar. On ``spare_0_nor2_1/B`` it is centred on the end of a
+  pin stub, so half of it lies beyond the pin.
+
+``make check-a1-metal-bad`` shows the check failing on a join. It writes
+``build/a1check/bad_a1_metal.odb`` from the same database with
+``scripts/make_bad_a1_metal.tcl``, which adds an M1 wire from the V1 via on
+``spare_0_nand2_1/A`` to the via on its neighbour pin B, both on
+``spare_0_low``. It then runs the check on the copy and succeeds only if the
+check fails and names that join. On r07 the copy gives::
+
+    FAULT: spare input spare_0_nand2_1/B is joined by M1 to spare_0_nand2_1/A on spare_0_low
+    FAULT: spare input spare_0_nand2_1/A is joined by M1 to spare_0_nand2_1/B on spare_0_low
+    spare input:      3168 pins (576 with an M2 shape),  2 joined by M1,  2 on M1 metal,  2602 via pads, 779 leave the pin
+    CHECK a1_metal FAIL: 856 fault(s), first: spare input spare_0_oai21_2/A2: via pad at (10.809, 11.457) um leaves the pin's M1 shape by 147 nm2
+    CHECK a1_metal_bad PASS: the check fails on the joined copy
+
 Results on the routed database
 ------------------------------
 
@@ -243,6 +325,8 @@ Scan shift               16 chains, walking one out after exactly the     pass
 Port register clocks     core_clk worst 31.6 ps from the register mean    report
                          at SS, 27.3 ps at FF (limit 62.5 ps); fabric_clk
                          1.5 ps
+A1 metal                 no M1 join on 354 nets; 854 of 2,702 via pads    fail
+                         on checked pins leave the pin's M1 shape
 ======================== ================================================ =======
 
 Broken inputs
@@ -305,28 +389,129 @@ Limitations
 Surviving mutants
 -----------------
 
-The sign-off command draws the mutants; the bench answers them. Run
-``signoff run --only coverage,mutants`` at commit ``d9d685b`` caught 29 of
-30 mutants over all modules and 19 of 20 in control logic, with 100% of lines
-and branches covered. Two mutants survive. Both change the response logic of
-lookup port 0 only in table states that no sequence of inputs reaches, which
-was argued from the update rules below and not proved: the command's own
-proof cuts the SRAMs out, so their contents are free there.
+The sign-off command draws the mutants; the bench answers them. Two mutants
+survive, both in the response logic of lookup port 0. Each changes a response
+only on a bank result that breaks the table rule of *Genkwa-ITP
+specification*, section *Table*: the valid slots of a way form a prefix
+(slot 0, then 1, then 2, then 3), and an invalid slot is all zero. No input
+sequence leads to such a result, so no test can kill them and they stay
+listed as survivors. A proof of the rule stands in for the test; the
+command's own proof cannot, because it cuts the SRAMs out and leaves their
+contents free.
 
 ======================================= ================================================================
 Mutant                                  Why no input shows it
 ======================================= ================================================================
 ``itp_lookup_port.v:172``,              Slot 3 of a bank-1 way counts as valid for the runner-up pick.
 ``results[400]`` stuck at 1 in the      It changes the output only if slot 3 is invalid and holds a
-``slot_second`` term                    non-zero target. A slot becomes invalid only through
-                                        initialization or allocation, which both write the whole slot
-                                        as zero, so an invalid slot always holds target zero.
-``itp_lookup_port.v:145``,              Drops or inverts one term of the two-valid-slots test of bank 1.
-``valid1[1]`` inverted in               The valid slots of a way always form a prefix (slot 0, then 1,
-``two_valid1``                          then 2, then 3), since a replacement takes the lowest invalid
-                                        slot first and no update clears one slot. On those four patterns
-                                        the mutated and the true test agree.
+``slot_second`` term                    non-zero target. The proof shows that an invalid slot 3 of a
+                                        bank result has target zero
+                                        (``result_invalid_slot3_target_zero``).
+``itp_lookup_port.v:145``,              Inverts one term of the two-valid-slots test of bank 1. The
+``valid1[1]`` inverted in               mutated and the true test agree whenever slot 0 is valid, and
+``two_valid1``                          the test only counts when bank 1 returns a hit. The proof shows
+                                        that a bank result with a hit has slot 0 valid
+                                        (``result_hit_slot0_valid``).
 ======================================= ================================================================
+
+Mutants run
+~~~~~~~~~~~
+
+With the bench as it stands, including the assertion below, ``signoff run
+signoff/genkwa_itp.toml --only coverage,mutants -j 4 --out
+build/signoff/mutants_formal`` caught 29 of 30 mutants over all modules (one
+more proved equivalent and replaced) and 19 of 20 in control logic, with 369
+of 369 lines and 169 of 169 branches covered. The survivors are the two
+above, numbers 18 and 96 of that run.
+
+Proof of the table rule
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Run ``make prove``. It runs ``formal/prove.sh``, which runs SymbiYosys with
+yices on ``formal/itp_table.sby`` and keeps its work in ``build/formal/``.
+Yosys reads ``itp_bank.v``, ``itp_clock_gate.v`` and ``itp_sram_256x128.v``
+from ``rtl/`` with ``read_slang``, and the harness
+``formal/itp_table_formal.sv`` around them. The bank stands alone with every
+input free in every cycle, which covers any use that the top makes of it, and
+with ``scan_mode`` low as in functional mode. Its first clock edge resets it;
+after that the reset is free as well. One task proves each bank.
+
+The SRAMs are modelled, not left free. ``formal/fakeram_256x128.sv`` has the
+macro's ports and keeps the word at one tracked address, which the solver
+picks at the start and which is the same for the four macros of the bank. A
+write replaces that word and a read returns it at the next edge, as in the
+project's macro model. A read of any other address, or a cycle without an
+access, returns a free word, which the harness assumes to keep the rule only
+when the initialization walker has written its address since the last reset.
+This is sound: at the first edge at which any written word broke the rule,
+every earlier read had returned a good word, so the run that tracks that word
+meets every assumption and fails the assertion on the tracked word. The clock
+gate cell is modelled as the platform's latch and AND gate, and the clock
+changes phase in every solver step.
+
+The rule is asserted on both ways at the tracked address once written, on
+the data of every lookup and update read, on the ways of the compute stage
+after forwarding, on the write register while it can be written or
+forwarded, and on every bank result, together with the two facts in the
+table above. Asserting every stage makes the rule inductive in one step.
+
+``make prove`` prints its progress and ends, like the checks above, with
+``CHECK prove PASS`` or ``CHECK prove FAIL: reason``. It printed ``CHECK prove
+PASS``: for both banks the base case of 12 steps (6 core clock cycles) from
+reset and the induction of depth 12 passed, a successful proof by
+k-induction, in about 2 s a bank and 4 s in all. The script passes only on that result. A
+failed base case, an induction that does not hold, a time-out (900 s a task),
+an engine error or a missing tool fails it. With ``sby`` off the path it
+printed ``CHECK prove FAIL: sby not found``, and a copy of the script with a
+3 s limit on the cover task printed ``CHECK prove_reach FAIL: 1 fault(s),
+first: task reach timed out after 3 s``.
+
+``make prove-reach`` runs the same model of bank 1 as a cover task to 530
+steps, in ``build/formal/reach/``, and prints the solver's step once a
+minute. It reached a bank result with a hit on two valid slots at step 517,
+after the 256-cycle initialization, two updates and a lookup, in 28 and 31
+minutes on two runs.
+The assumptions therefore leave room for the traffic that the assertions are
+about. This run takes too long to be part of ``make prove``.
+
+Proof on broken copies
+~~~~~~~~~~~~~~~~~~~~~~
+
+``make prove-bad`` runs ``formal/prove_bad.sh``. It copies ``rtl/`` to
+``build/formal/bad/CASE/rtl`` with one line of ``itp_bank.v`` changed, runs
+the proof on each copy, and succeeds only when each copy fails on the named
+assertion. It printed ``3 of 3 broken copies failed the proof`` and
+``CHECK prove_bad PASS``.
+
+=================== ============================================== =====================================
+Case                Change in ``itp_bank.v``                       Failure
+=================== ============================================== =====================================
+walker_slot3        line 169: the walker writes slot 3 valid       base case, ``table_way0`` at step 3
+allocate_slot1      line 461: a new way gets its target in slot 1  induction, ``write_register``
+invalid_slot_target line 464: a new way keeps the target in its    induction, ``write_register``
+                    invalid slots
+=================== ============================================== =====================================
+
+The base case does not reach past the 256-cycle initialization, so a broken
+update rule shows as an induction step that does not hold. SymbiYosys ends
+such a run as UNKNOWN (exit 4), and the script fails it like any undecided
+proof.
+
+Bench assertion
+~~~~~~~~~~~~~~~
+
+The bench asserts the rule at every response (``slot_invariant`` in its
+response check) on every table state that the reference model compared the
+response with. The sign-off rules keep the bench out of the design, so it
+checks the states that the response must match rather than the SRAM words.
+With the assertion, ``signoff run signoff/genkwa_itp.toml --only
+lock,design,bench -j 4 --out build/signoff/bench_formal`` passed all 12 runs.
+A bench built from a copy of the model whose rule check also rejected a
+valid slot 1 failed the ``updates`` run at its first response, so the
+assertion is checked.
+
+Earlier survivors
+~~~~~~~~~~~~~~~~~
 
 Earlier survivors were answered by bench changes: the busy gate of the
 snapshot command (``itp_ahb_regs.v:111``) by a command repeated two and three

@@ -38,6 +38,8 @@ step check-slvt make --no-print-directory check-slvt
 step check-x-reset make --no-print-directory check-x-reset
 step check-scan-shift make --no-print-directory check-scan-shift
 step check-cases make --no-print-directory check-cases
+step prove make --no-print-directory prove
+step prove-bad make --no-print-directory prove-bad
 
 # collect the background run
 echo "ci: waiting for mutants and coverage"
