@@ -1,11 +1,4 @@
-# Genkwa-ITP hold ECO on the routed block
-# Hold misses left after routing are repaired by moving cells on the failing paths to a slower
-# threshold voltage (SLVT to LVT, LVT to RVT), and the capturing register to whichever flavour helps.
-# The flavours of a cell share its layout, so no wire changes and no route is needed. A swap stays
-# only if the cell keeps its setup reserve.
-#
-# A first version inserted hold buffers and rerouted their nets; the router then stopped with DRT-1231
-# on the scan input of a flop next to a new buffer, whose pin kept no access point among the routed wires.
+# Genkwa-ITP ECO on the routed block
 
 source flow/scripts/common.tcl
 set ::env(CORNER) {SS FF}
@@ -71,6 +64,10 @@ proc cell_setup_slack {inst} {
     return $worst
 }
 
+# Move cells on short hold paths to another flavour
+# Data cells only get slower (SLVT to LVT, LVT to RVT), and the capturing register takes whichever
+# flavour helps. The flavours of a cell share its layout, so no wire changes. A swap stays only if
+# the cell keeps its setup reserve.
 lassign [eco_slacks "routed block"] setup_before hold_before
 set block [ord::get_db_block]
 set swaps 0
@@ -188,6 +185,50 @@ eco_slacks "after the swaps"
 set left [find_timing_paths -path_delay min -group_path_count 10000 -endpoint_path_count 1 -slack_max 0 -sort_by_slack]
 foreach path_end $left {
     puts [format "eco: hold still short at %s, %.1f ps" [get_full_name [$path_end pin]] [sta::time_sta_ui [$path_end slack]]]
+}
+
+# Drivers of the pins above their slew limit
+proc slew_drivers {} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators -digits 4
+    set text [sta::redirect_string_end]
+    set drivers {}
+    foreach line [split $text "\n"] {
+        if {![regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+[-\d.]+\s+\(VIOLATED\)} $line -> pin_name]} continue
+        set iterm [sta::sta_to_db_pin [sta::find_pin $pin_name]]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+        set driver [[$iterm getNet] getFirstOutput]
+        if {$driver ne "NULL"} {
+            dict set drivers [[$driver getInst] getName] [$driver getInst]
+        }
+    }
+    return [dict values $drivers]
+}
+
+# Move slew-limited drivers to a faster flavour
+# A routed net can come out longer than global route estimated it (an INVx1 driving a clock-gate
+# enable 88 um away read 344 ps against 320 in run r08). The faster flavour of the same size keeps the
+# footprint and the wires, and it stays only where the block's hold slack stays at the margin.
+foreach inst [slew_drivers] {
+    set old [[$inst getMaster] getName]
+    if {![regexp {^(.*_ASAP7_75t_)(R|L)$} $old -> stem flavour]} continue
+    set slew_now [sta::max_slew_violation_count]
+    set hold_now [sta::time_sta_ui [sta::worst_slack_cmd min]]
+    set kept $old
+    foreach new [expr {$flavour eq "R" ? [list ${stem}L ${stem}SL] : [list ${stem}SL]}] {
+        replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells */$new] 0]
+        set hold_after [sta::time_sta_ui [sta::worst_slack_cmd min]]
+        if {[sta::max_slew_violation_count] < $slew_now && $hold_after >= min($hold_now, $hold_margin)} {
+            set kept $new
+            break
+        }
+    }
+    replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells */$kept] 0]
+    if {$kept ne $old} {
+        incr swaps
+        lappend kept_swaps [list [$inst getName] $old $kept]
+        puts "eco: swapped [$inst getName] $old $kept for slew"
+    }
 }
 
 # Slew on the extracted wires
