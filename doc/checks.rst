@@ -281,6 +281,14 @@ fails in 5 s:
   side of the pin bar. On ``spare_0_nor2_1/B`` it is centred on the end of a
   pin stub, so half of it lies beyond the pin.
 
+The detailed route of run r08 keeps V1 vias inside M1 pins where it can
+(``-via_in_pin_bottom_layer`` and ``-via_in_pin_top_layer`` M1). On its
+``final.odb`` no checked pin is joined by M1 either, and 145 of the 3,513
+pads leave their pin: 87 on spare inputs, 56 on tie outputs and 2 at the
+runner-up valid registers. The one examined (``spare_0_inv_1/A``) straddles
+the upper edge of an 18 nm tall pin arm, so 11 nm of the 22 nm tall VIA12 pad
+lies beyond the pin. The check fails on those pads, and the miss stays open.
+
 ``make check-a1-metal-bad`` shows the check failing on a join. It writes
 ``build/a1check/bad_a1_metal.odb`` from the same database with
 ``scripts/make_bad_a1_metal.tcl``, which adds an M1 wire from the V1 via on

@@ -144,8 +144,9 @@ Second review
        make the target registers fail after A0 is frozen.
      - medium
      - A0 also keeps 50 ps at SS on every response register fed by the
-       counters (specification, *Next revision*). Not built yet: the A1
-       trial route that confirms it comes before A0 is frozen.
+       counters (specification, *Next revision*). The final timing report
+       lists them: 184 of the 190 response registers, worst +356.1 ps at SS
+       in run r08, and the second_valid registers at +674.9 and +646.9 ps.
      - placement and routed timing reports, A1 trial route
    * - 5
      - A0 could join a tie cell to a spare input, or to a reserved snapshot
@@ -153,6 +154,8 @@ Second review
        changing M1.
      - medium
      - Signals are routed from M2 up, and the spare and tie pins get no M1
-       metal between pins (specification, *Next revision*). Not built yet:
-       a check of the routed A0 database before it is frozen.
+       metal between pins (specification, *Next revision*). The A1 metal
+       check reads the routed database: no such pin is joined by M1 in run
+       r08, but 145 of 3,513 V1 pads on those pins reach past the pin. It
+       stays open (*Genkwa-ITP project checks*, section *A1 metal*).
      - routed A0 database check

@@ -13,8 +13,11 @@ The numbers up to placement come from one run of ``make flow`` on the RTL
 whose files hash to ``d707adcf`` (``sha256sum rtl/*.v | sha256sum``). It is
 called the reference run below. The clock tree, routing and final timing
 figures come from a later run on the RTL that hashes to ``2c775c83``, called
-the layout run. Timing and power that involve the SRAM rest on its
-typical-only Liberty view and are estimates.
+the layout run. Figures marked run r08 come from the rebuild of the frozen
+RTL at commit ``0a7976a`` (r08a) and ``b14665e`` (r08b, after the slew swap
+in the ECO stage), recorded in ``runs/r08_closure.rst``. Timing and power
+that involve the SRAM rest on its typical-only Liberty view and are
+estimates.
 
 Running the flow
 ----------------
@@ -166,6 +169,26 @@ script sets each of the 289 flops beside its output inverter in nine columns
 of 33 rows, in the order of the fill_out pins, from 2 um below the macro row
 down, and the legalizer is free to move them afterwards.
 
+Logic placement
+---------------
+
+Global placement is timing-driven at a target density of 0.60, above the
+mean density of the free rows, so each unit gathers near its pins and macros
+instead of spreading over the whole strip. The bank logic lines the foot of
+the macro row and the core edges beside it, where the SRAM pins come down the
+channels. The lookup ports sit in the west part of the strip under bank 0,
+beside their pins on the west edge, and the resolution queues fill the east
+part beside theirs. The fill stage stands at the foot of the corridor, and the
+event counters and the AHB-Lite slave lie at the south centre next to the
+fabric pins.
+
+That leaves the area between the lookup ports and the queues, most of the
+south-west and centre of the strip, nearly empty. It is kept free on purpose.
+The spare groups stand on their grid there as everywhere, hold and timing
+repair can place buffers next to the paths they repair without moving other
+cells, and a routed ECO finds free sites and tracks near any path. The outline
+is frozen at RTL freeze, so the free area is not reclaimed.
+
 Pins
 ----
 
@@ -187,8 +210,10 @@ ahb_*                        82    south M5              east of the fabric pins
 scan_in, scan_out            32    south M7              pairs spread over the full width
 ============================ ===== ===== =============== ============================================
 
-Each scan pair lies below the strip of the core that its chain covers (see
-*Scan chains*).
+The scan pairs are spread over the south edge. Once the clock tree exists
+the chains follow the tree rather than the strips (see *Scan chains*), so the
+wire from a scan-in pin to its chain's first flop can cross the block. It is
+buffered like any other net and is timed only in the shift mode.
 
 Power grid
 ----------
@@ -201,7 +226,7 @@ Layer   Shape            Width        Pitch      Connection
 M1, M2  rails            0.018 um     0.54 um    M1 to M2, M2 to M5
 M5      vertical straps  0.12 um      5.4 um     M5 to M6; M4 stripes of the SRAMs
 M6      horizontal       0.288 um     5.4 um     M6 to M7, V6 cuts 0.078 um apart
-M7      vertical         0.8 um       10.8 um    M7 to M8
+M7      vertical         0.544 um     10.8 um    M7 to M8
 M8      horizontal       2.0 um       10 um      M8 to M9, V8 cuts 0.114 um apart
 M9      vertical, pins   2.0 um       10 um
 ======= ================ ============ ========== ===================================
@@ -225,10 +250,10 @@ between bump rows.
 Layer   Span            Drop    Share
 ======= =============== ======= ============
 M9      50 um           2.5 mV  M8 shares it
-M7      10 um           0.3 mV
+M7      10 um           0.4 mV
 M6      10.8 um         0.4 mV
 M5      5.4 um          0.3 mV
-Sum                     3.5 mV  of 21 mV
+Sum                     3.6 mV  of 21 mV
 ======= =============== ======= ============
 
 This one-dimensional sum ignores the vias, the rails and the current that
@@ -238,11 +263,13 @@ of the routed block on the workload's power (58.1 mW, run r06), with the
 feed points of the chip grid on M9, read 27.8 mV (3.97%) on VDD and 26.0 mV
 (3.71%) on VSS: about 11 mV even next to a feed point, and 20 to 28 mV over
 the SRAMs. M8 and M9 are therefore as dense as their 2 um width limit allows
-at a 10 um pitch, and M7, which signals hardly use, is 0.8 um at 10.8 um.
-On this grid sign-off read 13.0 mV (1.86%) on the workload's 58.2 mW (run
-r07). The 0.8 um M7 straps break M7's 0.64 um maximum width (40 markers of
-rule M7.W.2 in the same run), so they go back to 0.544 um at the 10.8 um
-pitch; that grid has not been run yet.
+at a 10 um pitch, and M7, which signals hardly use, has twice the strap
+count at 10.8 um. With 0.8 um M7 straps sign-off read 13.0 mV (1.86%) on the
+workload's 58.2 mW (run r07), but that width breaks M7's 0.64 um maximum
+(40 markers of rule M7.W.2 in the same run). The straps are therefore 0.544
+um wide, the width that the first grid used. The table above is for this
+width (0.3 mV on M7 at 0.8 um), and the measured drop is given under *Timing after
+routing*.
 
 Clocking
 --------
@@ -314,46 +341,71 @@ Farthest row point from a group 13.4 um
 Scan chains
 ~~~~~~~~~~~
 
-The core_clk flops, spares included, are cut into 15 strips of equal count
-from west to east, one chain each. A chain runs up the west half of its strip
-and down the east half, so both its ends lie at the south edge near its pins.
-The fabric_clk flops form chain 15. A chain never ends on a flop that samples
-a reset pin or another clock domain, where the scan-out port would carry a
-synchronizer's first stage. The nearest clean flop becomes the tail instead.
+The chains are stitched twice. For placement, the core_clk flops, spares
+included, are cut into 15 strips of equal count from west to east, one chain
+each, running up the west half of the strip and down the east half. After
+the clock tree is built, the ``cts`` stage stitches them again along the tree.
+It walks each clock's tree depth first from the root, taking at each net the
+nearest register or branch first, and cuts the walk into 15 chains of equal
+length. Consecutive flops then share a leaf buffer, or at least the branch
+above it, so a shift hop sees almost no skew and little of the derate. The
+fabric_clk flops form chain 15. The order within a chain is free for test,
+and no chain mixes the domains.
 
-========== ======= =====================
-Chains     Clock   Flops each
-========== ======= =====================
-0 to 14    core    357 or 358
+A chain never ends on a flop that samples a reset pin or another clock domain,
+because the scan-out port would then carry a synchronizer's first stage. The
+last clean flop of the chain becomes the tail instead.
+
+========== ======= ===================== ==========================================
+Chains     Clock   Flops each            Hops (run r08)
+========== ======= ===================== ==========================================
+0 to 14    core    432 or 433            5,948 within one leaf, 528 between leaves
+                                         of one clock group, 56 between groups
 15         fabric  63
-========== ======= =====================
+========== ======= ===================== ==========================================
 
 Timing at placement
 -------------------
 
-The place stage buffers the ports, repairs slew and capacitance, and then
-repairs setup against the layout constraints. Slew repair alone strings the
-5,400 scan enable loads on one chain of buffers about 1.4 ns long, and only
-timing repair turns it into a tree. ``make timing`` then reports the placed
+The place stage buffers the ports and gives every net with more than 32 loads
+a buffer tree of its own (``flow/scripts/fanout_tree.tcl``). Global placement
+holds such nets untouched, because its slew repair would string their loads
+on chains or hang 80 to 95 of them on one large buffer, which broke the slew
+limit at the scan-enable pins after routing in run r07. The tree is cut from
+the placement: the loads are halved across their longer side until no part
+has more than 32 pins, each part gets a ``BUFx4f`` at its centre, and the
+buffers are cut again in the same way, with ``BUFx12f``, until the driver sees
+at most 32. The stage then repairs slew, capacitance and setup.
+
+======================================= ======================================
+Net (run r08)                           Tree
+======================================= ======================================
+scan_en, behind its port buffer         6,548 loads, 2 levels, 264 buffers
+69 repair and logic nets                33 to 87 loads, 1 level, 144 buffers
+======================================= ======================================
+
+``make timing`` then reports the placed
 block in the functional mode with estimated wires and ideal clocks, setup at
 the slow corner (SS, 5% derates, 10% on the SRAM, setup uncertainty) and hold
 at the fast corner.
 
-========================================= ===============
-Item                                      Reference run
-========================================= ===============
-core_clk setup WNS / TNS (SS)             +169.5 ps / 0
-fabric_clk setup WNS / TNS (SS)           +1091.5 ps / 0
-Crossings and reset pins (max delay)      +788.1 ps
-lookup0 second_valid register setup       +644.8 ps
-lookup1 second_valid register setup       +567.0 ps
-core_clk hold (FF, ideal clocks)          +0.1 ps
-fabric_clk hold (FF, ideal clocks)        +11.1 ps
-core_clk setup, layout constraints (SS)   +11.7 ps (scan enable tree)
-Trial global route                        0 overflow, 17% of the tracks
-SLVT share of the cells                   16.3%
-Placed use of the core                    48.0% (15,128 um2)
-========================================= ===============
+========================================= =============== ===============
+Item                                      Reference run   Run r08
+========================================= =============== ===============
+core_clk setup WNS / TNS (SS)             +169.5 ps / 0   +179.3 ps / 0
+fabric_clk setup WNS / TNS (SS)           +1091.5 ps / 0  +1092.5 ps / 0
+Crossings and reset pins (max delay)      +788.1 ps       +927.3 ps
+lookup0 second_valid register setup       +644.8 ps       +642.0 ps
+lookup1 second_valid register setup       +567.0 ps       +612.7 ps
+core_clk hold (FF, ideal clocks)          +0.1 ps         -0.0 ps
+fabric_clk hold (FF, ideal clocks)        +11.1 ps        +9.8 ps
+Trial global route                        17% of tracks   17.6% of tracks
+SLVT share of the cells                   16.3%           19.0%
+Placed use of the core                    48.0%           48% (15,680 um2)
+========================================= =============== ===============
+
+Both trial routes have no overflow. Hold at placement is read with ideal
+clocks and only shows that no path is short before the tree.
 
 The worst functional setup paths run from the resolution queue's read select
 (``u_resolve_queue0/read_select_q``) through the bank arbitration to the
@@ -365,8 +417,11 @@ Clock tree
 
 The ``cts`` stage loads the slow (SS) and fast (FF) libraries together, with
 the SRAM's typical view standing in for both, so that setup is repaired at SS
-and hold at FF in one session. Both trees use ``BUFx12f`` in LVT, with clock
-wires estimated on M5. core_clk has 56 clock gates, and the builder gives the
+and hold at FF in one session. Both trees use ``BUFx12f`` in SLVT, with clock
+wires estimated on M5. The SLVT buffers took the insertion delay at SS from
+273 to 409 ps (LVT) to 226 to 354 ps on the same placement, and with it the
+derate that hold pays on the clock paths that launch and capture do not
+share. They add about 2% to the SLVT share of the cells. core_clk has 56 clock gates, and the builder gives the
 registers behind each gate a subtree of their own.
 
 The SRAM clock pins are taken off core_clk before the tree is built, since the
@@ -384,20 +439,54 @@ free registers, and puts one ``BUFx12f`` (about 16 ps at SS) ahead of the
 gate or SRAM for each step that it is early. A group that is late stays as
 it is.
 
-After the tree, ``::clock_tree_built`` is set, the constraints are read again,
-and the stage repairs slew and capacitance, setup at SS, and then hold at FF
-with 10 ps of margin over the constraints' own 8 ps. Legalization ends it.
-The spare flops are on the register tree like any other flop.
+After the tree, ``::clock_tree_built`` is set and the constraints are read
+again. Before any repair, the stage lists every hold path at FF with less than
+10 ps of slack (``flow/scripts/hold_classes.tcl``, written to
+``reports/10_cts_hold_*.csv``) and classes it by where its launch and capture
+registers hang on the tree. For each path it gives the skew, which is how much
+later the capture clock arrives than the launch clock with the derates off,
+and the derate cost, which is the slack that the 5% derates take on the
+unshared clock paths and on the data path. Clock reconvergence pessimism
+removal is on, and the script stops if it is not. For a port the skew column
+is the capture clock's whole latency, because the input budget counts from the
+mean register arrival.
 
-============================================== ==================================
-Item (layout run)                              Value
-============================================== ==================================
-Tree buffers                                   691 (20 balance, 8 at the SRAMs)
-Delay buffers from the builder                 25
-Dummy loads from the builder                   476
-Hold buffers after the tree                    6,720
-Hold buffers after global route                8,867
-============================================== ==================================
+=============================================== ============ ============ ===========
+Hold class at FF, under 10 ps (run r08)         Placement    Tree order   Mean skew,
+                                                chain order               derate cost
+=============================================== ============ ============ ===========
+Scan hop between clock groups                   3,419        35           22, 9 ps
+Scan hop between leaves of one group            71           23           28, 5 ps
+Scan hop within one leaf                        0            0
+Functional path at an SRAM                      345          351          43, 24 ps
+Functional path between clock groups            57           61           28, 18 ps
+Input port                                      697          687          (186), 19 ps
+All                                             4,589        1,157
+=============================================== ============ ============ ===========
+
+Almost all misses of the placement order were shift hops between clock-gate
+groups, whose mean arrivals lie up to 40 ps apart. The chains are therefore
+stitched again along the tree (see *Scan chains*) before repair, which leaves
+58 scan paths. Most of the rest are the port inputs, whose budget has no
+minimum delay outside the block, and the SRAM paths, which carry the macro's
+10% derate.
+
+The stage then repairs slew and capacitance, setup at SS, and hold at FF with
+10 ps of margin over the constraints' own 8 ps. The platform bars every xp
+size for pin access, the delay cells ``HB1xp67`` to ``HB4xp67`` among them,
+but hold repair is allowed the RVT delay cells, because one of them holds a
+port or SRAM path where ``BUFx2`` takes two or three. Legalization ends the
+stage. The spare flops are on the register tree like any other flop.
+
+============================================== ================= =================
+Item                                           Run r07           Run r08
+============================================== ================= =================
+Tree buffers                                   691 (20 balance)  700 (17 balance)
+Delay buffers from the builder                 25                21
+Dummy loads from the builder                   476               498
+Hold buffers after the tree                    6,720             720
+Hold buffers after global route                8,867             1,064
+============================================== ================= =================
 
 The arrivals below are measured on the routed block with extracted wires. The
 register figures are late arrivals at every register clock pin (gates
@@ -432,21 +521,26 @@ it had repaired. Both hold rounds use 15 ps of margin. The ASAP7 technology
 LEF has no antenna rules, so ``check_antennas`` has nothing to find.
 
 =================== ========================== =================
-Layer               Global route use           Routed wire
+Layer (run r08)     Global route use           Routed wire
 =================== ========================== =================
-M2                  25.1%                      73,971 um
-M3                  28.6%                      132,866 um
-M4                  23.3%                      91,790 um
-M5                  13.0%                      51,871 um
-M6                  24.4%                      77,576 um
-M7                  1.0%                       3,435 um
-All                 19.5%, no overflow         431,511 um
+M2                  25.2%                      77,241 um
+M3                  28.6%                      133,448 um
+M4                  21.9%                      84,685 um
+M5                  11.3%                      44,708 um
+M6                  24.5%                      77,605 um
+M7                  0.8%                       2,682 um
+All                 19.1%, no overflow         420,373 um
 =================== ========================== =================
 
-Detailed routing runs on eight threads and stops after 30 passes. In the
-layout run it took 47 minutes, and its violations fell from 13,516 after the
-first pass to 2,432, 1,775, 46, 4, 4 and none. The stage fails if any
-violation is left. The router places 394,956 vias and no wire on M1.
+Detailed routing runs on eight threads and stops after 30 passes. Every V1
+via on an M1 pin must lie inside the pin (``-via_in_pin_bottom_layer`` and
+``-via_in_pin_top_layer`` M1), because revision A1 rewires spare and tie pins
+above M1 and a pad that reached past its pin would be M1 metal of the route.
+In run r07, without that rule, 854 of the 3,242 pads on the pins that A1 may
+use reached past the pin. In run r08 the route took 58 minutes, and its
+violations fell from 13,265 after the first pass to 2,191, 1,621, 80, 19, 12,
+12, 10 and none. The stage fails if any violation is left. The router places
+349,043 vias and no wire on M1.
 
 The ``final`` stage fills every free site with ``DECAP`` and ``FILLER``
 cells of the three Vt flavours, keeps the taps, and writes ``final.odb`` and
@@ -482,22 +576,27 @@ and reads the SPEF in one session for each corner, in the functional mode,
 with propagated clocks. One SPEF serves both corners, since ASAP7 has one set
 of rules.
 
-============================================ ==================
-Item (layout run, extracted)                 Value
-============================================ ==================
-core_clk setup WNS / TNS (SS)                +123.5 ps / 0
-fabric_clk setup WNS / TNS (SS)              +1,052.9 ps / 0
-Crossings and reset pins (max delay, SS)     +937.5 ps
-lookup0 second_valid register setup (SS)     +689.2 ps
-lookup1 second_valid register setup (SS)     +718.6 ps
-core_clk hold WNS / TNS (FF)                 -2.0 ps / -2.0 ps
-fabric_clk hold WNS / TNS (FF)               +9.8 ps / 0
-SLVT share of the cells                      14.1%
-============================================ ==================
+============================================ ================== ==================
+Item (extracted)                             Layout run         Run r08b
+============================================ ================== ==================
+core_clk setup WNS / TNS (SS)                +123.5 ps / 0      +107.7 ps / 0
+fabric_clk setup WNS / TNS (SS)              +1,052.9 ps / 0    +1,083.7 ps / 0
+Crossings and reset pins (max delay, SS)     +937.5 ps          +918.1 ps
+lookup0 second_valid register setup (SS)     +689.2 ps          +674.9 ps
+lookup1 second_valid register setup (SS)     +718.6 ps          +646.9 ps
+Counter-fed response registers (SS)                             +356.1 ps
+core_clk hold WNS / TNS (FF)                 -2.0 ps / -2.0 ps  +6.9 ps / 0
+fabric_clk hold WNS / TNS (FF)               +9.8 ps / 0        +14.8 ps / 0
+SLVT share of the cells                      14.1%              20.6%
+Static IR drop (sign-off, workload power)                       1.89% (13.2 mV)
+============================================ ================== ==================
 
-The one hold miss is a scan path, from the spare flop ``spare_93_flop1``
-through a hold buffer to the SI pin of ``u_bank1/compute_slots0_q[192]``,
-whose gated branch arrives late on the routed wires.
+In run r08b the ECO stage left no hold miss after its flavour swaps (three
+cells) and moved one slew-limited driver to LVT. The worst setup path runs
+from the bank 1 SRAM read to ``u_bank1/result_data_q[69]`` (24 levels); its
+slack rests on the SRAM's typical-only view and is an estimate. The
+counter-fed response registers are the 184 of 190 lookup response registers
+that the slot counter bits reach, which A1 change 1 taps.
 
 The layout constraints leave scan_en free and give it 500 ps at the
 functional clock, so the scan enable pins can read up to 30 ps short at
@@ -544,12 +643,8 @@ Open items
 - In the shift mode OpenSTA passes no clock edge through a clock gate whose
   test enable is held at 1, so its registers are unconstrained there (7,103
   endpoints). Sign-off times them itself.
-- One scan path misses hold by 2.0 ps at FF on the extracted wires (see
-  *Timing after routing*).
-- A Vt swap of the launch leaf buffer mends that path without new wires, but
-  it moves the mean register arrival enough for ``at_mean_arrival`` to pick
-  another reference register, whose early arrival is 10 ps earlier, and 104
-  input hold paths then missed by up to 9.6 ps. The port input hold paths
-  have about 5 ps of slack in the layout run, so they depend on that choice.
-- About one cell in four is a hold buffer, mostly on scan paths between
-  gated branches.
+- The port input hold paths depend on which register ``at_mean_arrival``
+  takes as the reference, so a change of the tree that moves the mean arrival
+  moves their slack by up to 10 ps.
+- 145 V1 pads on the pins that revision A1 uses reach past their M1 pin (see
+  *Routing*).

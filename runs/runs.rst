@@ -89,3 +89,13 @@ A dash means that the stage was not reached.
      - 40 (M7.W.2), router 0
      - 5,272.4
      - ``r07_signoff_rebuilt.rst``
+   * - r08
+     - 0a7976a, b14665e
+     - whole sign-off run, twice
+     - +107.7 (worst of both, SS)
+     - 0
+     - +6.9
+     - 0
+     - 0
+     - 4,693.2
+     - ``r08_closure.rst``

@@ -4,16 +4,16 @@ genkwa_itp,bench_lookup_latency_cycles,6
 genkwa_itp,bench_predictions_per_cycle,2
 genkwa_itp,bench_workload_end_ns,8476.9
 genkwa_itp,bench_workload_start_ns,4078.1
-genkwa_itp,cell_area_um2,5272.38
+genkwa_itp,cell_area_um2,4693.24
 genkwa_itp,core_area_um2,32517.4
 genkwa_itp,die_area_um2,34137.3
 genkwa_itp,excepted_endpoints,172
 genkwa_itp,exceptions,10
-genkwa_itp,hold_slack_ns,3e-05
+genkwa_itp,hold_slack_ns,0.006865
 genkwa_itp,max_delays_ns,1.25
 genkwa_itp,period_ns,1.25
-genkwa_itp,power_mw,58.1789
-genkwa_itp,setup_slack_ns,0.154642
+genkwa_itp,power_mw,57.8744
+genkwa_itp,setup_slack_ns,0.107652
 genkwa_itp,synth_cells,21039
 genkwa_itp,timed_endpoints,28850
-genkwa_itp,wire_length_um,431391
+genkwa_itp,wire_length_um,420373
