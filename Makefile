@@ -20,7 +20,7 @@ SDC := $(sort $(wildcard flow/constraints/*.sdc))
 COMMON := flow/scripts/common.tcl flow/scripts/libraries.tcl $(SDC)
 
 .PHONY: flow synth floorplan taps pdn scan gplace spares stitch place timing picture congestion ir do-synth \
-	cts grt route spef_route eco final gds spef timing_final clocks_final picture_final reserve handoff
+	cts grt route spef_route eco eco-route-trial final gds spef timing_final clocks_final picture_final reserve handoff
 
 flow: place timing congestion ir picture timing_final clocks_final picture_final reserve handoff
 
@@ -116,9 +116,29 @@ spef_route: route
 		env STAGE=12_route $(OPENROAD) flow/scripts/extract.tcl
 
 eco: spef_route
-	@$(RUN) eco $(BUILD)/13_eco.odb $(BUILD)/12_route.odb $(BUILD)/12_route.spef flow/scripts/eco.tcl $(COMMON) -- \
+	@$(RUN) eco $(BUILD)/13_eco.odb $(BUILD)/12_route.odb $(BUILD)/12_route.spef flow/scripts/eco.tcl \
+		flow/scripts/eco_route.tcl $(COMMON) -- \
 		$(OPENROAD) flow/scripts/eco.tcl
 	@grep -E "^eco:" $(BUILD)/logs/eco.log
+
+# Routed ECO trial: six buffers on scan paths of a copy of a routed block, routed again
+# It copies 12_route.odb and .spef from ECO_TRIAL_FROM, runs on four threads, and fails on any
+# violation or when the detailed route takes longer than ECO_TRIAL_MINUTES.
+ECO_TRIAL := build/ecoroute
+ECO_TRIAL_FROM ?= $(BUILD)
+ECO_TRIAL_CORES := 4
+ECO_TRIAL_MINUTES ?= 40
+
+eco-route-trial: $(if $(filter $(BUILD),$(ECO_TRIAL_FROM)),spef_route)
+	@mkdir -p $(ECO_TRIAL)
+	@if [ ! $(ECO_TRIAL_FROM) -ef $(ECO_TRIAL) ]; then \
+		cp $(ECO_TRIAL_FROM)/12_route.odb $(ECO_TRIAL_FROM)/12_route.spef $(ECO_TRIAL)/; fi
+	@BUILD_DIR=$(ECO_TRIAL) $(RUN) eco_route_trial $(ECO_TRIAL)/13_eco_trial.odb $(ECO_TRIAL)/12_route.odb \
+		$(ECO_TRIAL)/12_route.spef flow/scripts/eco_route_trial.tcl flow/scripts/eco_route.tcl $(COMMON) -- \
+		env BUILD_DIR=$(ECO_TRIAL) NUM_CORES=$(ECO_TRIAL_CORES) ECO_TRIAL_MINUTES=$(ECO_TRIAL_MINUTES) \
+		timeout $$(( $(ECO_TRIAL_MINUTES) + 15 ))m openroad -exit -no_init -threads $(ECO_TRIAL_CORES) \
+		flow/scripts/eco_route_trial.tcl
+	@grep -E "^eco(_trial)?:" $(ECO_TRIAL)/logs/eco_route_trial.log
 
 final: eco
 	@$(RUN) final $(BUILD)/final.odb $(BUILD)/13_eco.odb flow/scripts/final.tcl flow/scripts/spare_wires.tcl $(COMMON) -- \

@@ -603,6 +603,47 @@ functional clock, so the scan enable pins can read up to 30 ps short at
 global route while the functional mode has over 100 ps of setup slack. The
 shift mode times them at 10 ns.
 
+Routed ECO
+----------
+
+A routed ECO inserts cells on the routed block, removes the wires of their
+nets and routes those nets again: ``global_route -start_incremental`` before
+the edits, ``-end_incremental`` after them, then ``detailed_route``. The
+router keeps every net that still has wires, but its first two passes visit
+every tile of the die, at about 11 minutes each on four threads. On the
+blocks of runs r06 and r07 it stopped with DRT-1231 on pins of cells that the
+ECO had not touched, and retrying after removing that pin's wires only moved
+the stop to the next such pin.
+
+Both faults come from the way the router reads its own wires back. It cuts
+wires at the edges of its work tiles and stores the pieces with square ends.
+The D, SI and SE pins of the ``SDFH`` scan flops lie on M2, so such a cut can
+fall on a pin, where the router takes it for the pin's connection. A later
+pass with a tile edge at the same place then finds that pin without an access
+point inside its tile and stops. The r07 block has five such nets, among them
+the SI pin of ``u_resolve_queue1/g_entry[9].data_q[24]`` at x = 196.650 um, a
+tile edge of the third pass, where it stopped. The router also ignores the
+wires' taper records, so it holds the clock nets' tapered wires at the flops
+to their non-default rule's double spacing. A pass over the unchanged r07
+block found 26 such spacing violations on M1 and 203 on M2. Sign-off's
+routing check holds these nets to the LEF's spacing and passes.
+
+``flow/scripts/eco_route.tcl`` holds the steps that the ``eco`` stage and the
+trial share. It removes the wires of the nets with a cut end on a pin as well,
+so that they are routed again from their guides, and it clears the
+non-default rules of the nets that keep their wires while the router runs and
+sets them back afterwards. ``make eco-route-trial`` inserts a buffer before
+each of the six scan inputs with the least hold slack in a copy of the routed
+block, legalizes the buffers with every other cell locked, and routes. On the
+r07 block no other cell moved, and the router left 83, 14, 8 and then 0
+violations in 26 minutes on four threads (1,546 s, with a peak of 20 GB).
+The ``eco`` stage's routed round (``ECO_ROUTE=1``) on the same block inserted
+23 buffers for slew and hold and routed 49 nets again: 566, 22, 8 and then 0
+violations in 29 minutes.
+The trial fails on any violation, or when the detailed route takes longer
+than ``ECO_TRIAL_MINUTES`` (40). ``ECO_TRIAL_FROM`` names another folder that
+holds ``12_route.odb`` and ``12_route.spef``.
+
 Layout checks
 -------------
 

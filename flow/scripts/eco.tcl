@@ -1,6 +1,7 @@
 # Genkwa-ITP ECO on the routed block
 
 source flow/scripts/common.tcl
+source flow/scripts/eco_route.tcl
 set ::env(CORNER) {SS FF}
 set ::clock_tree_built 1
 open_stage 12_route
@@ -240,101 +241,20 @@ puts "eco: $slew_faults pins over their slew limit on the extracted wires"
 
 # Buffers for slew, and for hold where no swap could help, such as a scan hop from a kept spare flop:
 # only their nets are routed again, and new cells keep a site from their neighbours.
-# This round is off: on both routed blocks so far (runs r06 and r07) the incremental detailed route
-# stopped again and again on pins without an access point (DRT-1231), in cells it had not touched,
-# and did not finish within 25 minutes. The misses it would repair stay listed in signoff/pending.
+# The round runs only with ECO_ROUTE=1, since its detailed route passes over the whole die, which
+# takes 25 to 30 minutes on four threads.
 set route_eco [expr {[info exists ::env(ECO_ROUTE)] && $::env(ECO_ROUTE)}]
 if {!$route_eco && ([llength $left] || $slew_faults)} {
     puts "eco: routed repair off; [llength $left] hold endpoints below 0 and $slew_faults slew pins are left"
 }
 if {$route_eco && ([llength $left] || $slew_faults)} {
-    set before {}
-    foreach inst [$block getInsts] {
-        dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName] [$inst getOrient]]
-    }
+    set before [placement_snapshot]
     global_route -start_incremental
     repair_design -slew_margin $slew_margin
     repair_timing -hold -hold_margin 1 -max_buffer_percent 1
-    set locked {}
-    set new_names {}
-    foreach inst [$block getInsts] {
-        if {![dict exists $before [$inst getName]]} {
-            lappend new_names [$inst getName]
-        } elseif {[$inst getPlacementStatus] eq "PLACED"} {
-            $inst setPlacementStatus LOCKED
-            lappend locked $inst
-        }
-    }
-    if {[llength $new_names]} {
-        set_placement_padding -instances [get_cells $new_names] -left 1 -right 1
-    }
-    detailed_placement
-    foreach inst $locked {
-        $inst setPlacementStatus PLACED
-    }
-    check_placement -verbose
-
-    # nets on a new or changed cell lose their wires
-    set touched {}
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        if {[dict exists $before $name] && [dict get $before $name] eq \
-                [list [$inst getLocation] [[$inst getMaster] getName] [$inst getOrient]]} continue
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-            dict set touched [$net getName] $net
-        }
-    }
-    dict for {name net} $touched {
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-        }
-    }
-    puts "eco: [llength $new_names] new cells, [dict size $touched] nets to route again"
-    global_route -end_incremental -verbose
-    global_connect
-
-    # The router can stop on a pin without an access point among the routed wires (DRT-1231), also on a
-    # net that the ECO did not touch. The nets of that pin's cell then lose their wires, and it runs again.
-    for {set attempt 1} {1} {incr attempt} {
-        utl::teeStringBegin
-        set failed [catch {detailed_route -droute_end_iter 30 -save_guide_updates \
-                               -output_drc $build_dir/reports/13_eco_drc.rpt -verbose 1} message]
-        set text [utl::teeStringEnd]
-        if {!$failed} break
-        if {$attempt >= 4 || ![regexp {Pin (\S+) does not have access point} $text -> pin_name]} {
-            error "eco: detailed route failed: $message"
-        }
-        set inst_name [file dirname $pin_name]
-        set inst [$block findInst $inst_name]
-        if {$inst eq "NULL"} {
-            error "eco: detailed route stopped at $pin_name, whose cell is not in the block"
-        }
-        # the pin's own net first, every net of its cell if the same pin stops the router again
-        set stopped_before [expr {[info exists stopped_pins] && $pin_name in $stopped_pins}]
-        lappend stopped_pins $pin_name
-        set cleared 0
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-            if {!$stopped_before && [[$iterm getMTerm] getName] ne [file tail $pin_name]} continue
-            set wire [$net getWire]
-            if {$wire ne "NULL"} {
-                odb::dbWire_destroy $wire
-                incr cleared
-            }
-        }
-        puts "eco: route attempt $attempt stopped at $pin_name; $cleared nets of its cell lose their wires"
-    }
-    set markers 0
-    if {[file exists $build_dir/reports/13_eco_drc.rpt]} {
-        set report [open $build_dir/reports/13_eco_drc.rpt]
-        set markers [regexp -all -line {^\s*violation type:} [read $report]]
-        close $report
-    }
-    puts "eco: $markers router violations left"
+    set new_names [place_new_cells $before]
+    puts "eco: [llength $new_names] new cells"
+    lassign [route_changed_nets $before $build_dir/reports/13_eco_drc.rpt] markers seconds
     if {$markers} {
         error "the ECO route left $markers violations, see $build_dir/reports/13_eco_drc.rpt"
     }
