@@ -108,9 +108,35 @@ Routed ECO round
 ----------------
 
 The routed ECO round (buffers and an incremental detailed route) was not
-needed in r08: the flavour swaps left no hold or slew miss, so it stayed
-off. Its incremental route is being reworked on the routed database of r07;
-this record says nothing yet about its result.
+needed in r08, since the flavour swaps left no hold or slew miss, and it
+stays off unless ``ECO_ROUTE=1``. Its incremental route was reworked on a
+copy of the routed r07 block, where it had stopped on DRT-1231.
+
+The router stores its wires cut at the edges of its work tiles, with square
+ends. Read back, such an end that lies on an M2 pin of a scan flop (D, SI, SE)
+counts as that pin's connection, and a later pass with a tile edge at the
+same place finds the pin without an access point and stops. The r07 pin
+(``u_resolve_queue1/g_entry[9].data_q[24]`` SI, x = 196.650 um) lies on a
+tile edge of the third pass, and r07 and r06 each hold five such nets, so
+removing one pin's wires only moved the stop to the next. The router also
+drops the taper records of the clock nets' wires and held them to their
+double-spacing rule, which gave 229 spacing violations on the unchanged
+block. ``flow/scripts/eco_route.tcl`` now removes the wires of nets with a cut
+end on a pin as well and clears the non-default rules of the nets that keep
+their wires while the router runs.
+
+=================================== ============================ ============================
+Routed ECO on the r07 block         Before                       After (four threads)
+=================================== ============================ ============================
+``make eco-route-trial``: 6 buffers stopped on DRT-1231 (r06,    83, 14, 8, 0 violations;
+before scan inputs                  r07), no result in 25 min    1,546 s detailed route
+``eco`` stage with ``ECO_ROUTE=1``  stopped on DRT-1231          566, 22, 8, 0 violations;
+(23 buffers, 49 nets)                                            1,734 s detailed route
+=================================== ============================ ============================
+
+The times were measured beside other routes on the same machine. The first
+two router passes visit every tile of the die whatever the change, about 11
+minutes each on four threads. The trial was not run on the r08 block.
 
 A1 reserves on the routed A0
 ----------------------------
@@ -181,7 +207,18 @@ more.
 
    SIGNOFF PASS genkwa_itp: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-The project's own checks on the final database: floorplan, scan (6,548 of
+The closing run then rebuilt everything from a clean checkout of commit
+``ad8b178`` with ``build/`` linked to an empty folder (``make signoff``, eight
+threads). Every stage repeated r08b's figures (the router's violation counts
+pass by pass, the slacks and the swaps), the stages took 90 minutes (55 in
+detailed route) and the command 26 minutes, and the recorded figures
+compared within their tolerances:
+
+::
+
+   SIGNOFF PASS genkwa_itp: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The project's own checks on the final database of that run: floorplan, scan (6,548 of
 6,548 registers on 16 chains), spares (3.70%, farthest row point 13.5 um),
 SLVT (20.56% of cells, cap 25%), four-state reset, scan shift through every
 chain and port clocks (core_clk worst 25.1 ps from the register mean at SS)
@@ -190,6 +227,9 @@ pass. The A1 metal check fails on 145 via pads, as above.
 Open
 ----
 
+- The routed ECO round and its trial ran only on the r07 block, after the
+  closing run; the change to ``eco.tcl`` that they need leaves the default
+  stage's result as it was but was not rebuilt from a clean checkout.
 - The A1 metal check: 145 of 3,513 V1 pads on A1 pins reach past their M1
   pin (``signoff/pending``, key ``a1_metal``).
 - Sign-off's clock skew figure rose from 57.2 to 68.5 ps while the latency
