@@ -20,9 +20,10 @@ SDC := $(sort $(wildcard flow/constraints/*.sdc))
 COMMON := flow/scripts/common.tcl flow/scripts/libraries.tcl $(SDC)
 
 .PHONY: flow synth floorplan taps pdn scan gplace spares stitch place timing picture congestion ir do-synth \
-	cts grt route spef_route eco eco-route-trial final gds spef timing_final clocks_final picture_final reserve handoff
+	cts grt route spef_route eco eco-route-trial final gds spef timing_final clocks_final picture_final reserve \
+	a1-synth do-a1-synth a1-eco a1-gds a1-spef a1-timing a1
 
-flow: place timing congestion ir picture timing_final clocks_final picture_final reserve handoff
+flow: place timing congestion ir picture timing_final clocks_final picture_final reserve
 
 # Synthesis
 synth:
@@ -175,14 +176,59 @@ reserve: final timing_final
 	@grep -h "^reserve:" $(BUILD)/logs/reserve.log
 	@grep -h "second_valid register\|counter-fed response" $(BUILD)/logs/timing_final_ss.log
 
-# Views for chip integration
-handoff: gds timing_final
-	@$(RUN) handoff_ss build/handoff/genkwa_itp_ss.lib $(BUILD)/final.odb $(BUILD)/final.spef $(BUILD)/final.gds \
-		flow/scripts/handoff.tcl $(COMMON) -- env CORNER=SS $(OPENROAD) flow/scripts/handoff.tcl
-	@$(RUN) handoff_ff build/handoff/genkwa_itp_ff.lib $(BUILD)/final.odb $(BUILD)/final.spef \
-		flow/scripts/handoff.tcl $(COMMON) -- env CORNER=FF $(OPENROAD) flow/scripts/handoff.tcl
-	@grep -h "^handoff:" $(BUILD)/logs/handoff_ss.log $(BUILD)/logs/handoff_ff.log
-
 picture_final: final
 	@$(RUN) picture_final $(BUILD)/final.png $(BUILD)/final.odb flow/scripts/picture.tcl flow/scripts/picture.py flow/scripts/picture.sh -- \
 		flow/scripts/picture.sh $(BUILD) final
+
+# Revision A1: spare and tie cells reconnected on the routed A0 block
+A1 := build/a1
+A1_RTL_INPUTS := $(RTL) eco/a1_change1.patch eco/a1_change2.patch
+A1_ECO := eco/a1_eco.tcl eco/a1_common.tcl eco/a1_change1.tcl eco/a1_change2.tcl eco/a1_wires.tcl eco/a1_route_held.tcl \
+	flow/scripts/eco_route.tcl
+A1_OPENROAD := env BUILD_DIR=$(A1) NUM_CORES=$(NUM_CORES) openroad -exit -no_init -threads $(NUM_CORES)
+
+include eco/a1.mk
+
+# Synthesize the patched RTL again, as the reference of the equivalence check
+a1-synth:
+	@BUILD_DIR=$(A1) $(RUN) a1_synth $(A1)/1_synth.v $(A1_RTL_INPUTS) flow/config.mk $(SDC) -- \
+		$(MAKE) --no-print-directory do-a1-synth NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE_CELLS)"
+
+do-a1-synth: a1-source
+	rm -rf $(A1)/orfs
+	$(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(A1)/orfs \
+		VERILOG_FILES="$(abspath $(sort $(wildcard $(A1_SRC)/rtl/*.v)))" \
+		NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE_CELLS)" synth
+	cp $(A1)/orfs/results/asap7/genkwa_itp/base/1_2_yosys.v $(A1)/1_synth.v
+
+# Reconnect the spares on a copy of A0's final database and route the changed nets
+a1-eco: final
+	@BUILD_DIR=$(A1) $(RUN) a1_eco $(A1)/final.odb $(BUILD)/final.odb $(A1_ECO) $(COMMON) -- \
+		env A0_DB=$(BUILD)/final.odb $(A1_OPENROAD) eco/a1_eco.tcl
+	@grep -E "^a1: ([0-9]+ (nets|violations)|detailed|wrote|joined)" $(A1)/logs/a1_eco.log
+
+a1-gds: a1-eco
+	@BUILD_DIR=$(A1) $(RUN) gds $(A1)/final.gds $(A1)/final.def flow/scripts/gds.py -- \
+		$(PYTHON_EXE) flow/scripts/gds.py $(A1)/final.def $(A1)/final.gds
+	@grep -E "^gds:" $(A1)/logs/gds.log
+
+a1-spef: a1-eco
+	@BUILD_DIR=$(A1) $(RUN) spef $(A1)/final.spef $(A1)/final.odb flow/scripts/extract.tcl $(COMMON) -- \
+		env STAGE=final $(A1_OPENROAD) flow/scripts/extract.tcl
+
+a1-timing: a1-spef
+	@BUILD_DIR=$(A1) $(RUN) timing_final_ss $(A1)/logs/timing_final_ss.log $(A1)/final.odb $(A1)/final.spef \
+		flow/scripts/report_timing.tcl $(COMMON) -- \
+		env CORNER=SS STAGE=final SPEF=$(A1)/final.spef $(A1_OPENROAD) flow/scripts/report_timing.tcl
+	@BUILD_DIR=$(A1) $(RUN) timing_final_ff $(A1)/logs/timing_final_ff.log $(A1)/final.odb $(A1)/final.spef \
+		flow/scripts/report_timing.tcl $(COMMON) -- \
+		env CORNER=FF STAGE=final SPEF=$(A1)/final.spef $(A1_OPENROAD) flow/scripts/report_timing.tcl
+	@grep -h "^timing:" $(A1)/logs/timing_final_ss.log $(A1)/logs/timing_final_ff.log
+
+a1: a1-synth a1-gds a1-timing
+
+# GDS XOR of the revisions and the hand-off views of both
+include xor.mk
+include handoff.mk
+xor: gds a1-gds
+handoff: gds timing_final a1-gds a1-timing

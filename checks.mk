@@ -1,11 +1,12 @@
 # Genkwa-ITP tests and checks
 
 SIGNOFF := signoff run signoff/genkwa_itp.toml
+SIGNOFF_A1 := signoff run signoff/genkwa_itp_a1.toml
 CHECK_DB ?= $(BUILD)/9_place.odb
 CHECK_OPENROAD := openroad -exit -no_init -threads 3
 
 .PHONY: ci bench mutants early signoff signoff-run signoff-record checks check-floorplan check-scan check-spares check-slvt check-x-reset \
-	check-scan-shift check-port-clocks check-cases check-a1-metal check-a1-metal-bad prove prove-bad prove-reach
+	check-scan-shift check-port-clocks check-cases checks-a1 signoff-run-a1 signoff-record-a1 check-a1-metal check-a1-metal-bad prove prove-bad prove-reach
 
 # Test command of the README
 ci:
@@ -19,21 +20,38 @@ bench:
 mutants:
 	$(SIGNOFF) --only coverage,mutants -j 4 --out build/signoff/mutants
 
-# Whole sign-off: rebuild to GDS, run the command and the own checks
-# The own checks run even when the command fails, and make fails if either did.
-signoff: gds timing_final clocks_final reserve handoff picture_final
+# Whole sign-off of both revisions: rebuild A0 to GDS, apply the A1 change, run the command and the own checks
+# The own checks run even when the command fails, and make fails if any did.
+signoff: gds timing_final clocks_final reserve picture_final a1 xor handoff
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-run || status=1; \
+	$(MAKE) --no-print-directory signoff-run-a1 || status=1; \
 	$(MAKE) --no-print-directory checks CHECK_DB=$(BUILD)/final.odb || status=1; \
 	$(MAKE) --no-print-directory check-port-clocks CTS_DB=$(BUILD)/final.odb || status=1; \
+	$(MAKE) --no-print-directory checks-a1 || status=1; \
 	exit $$status
 
 signoff-run:
 	$(SIGNOFF) -j 8
 
+signoff-run-a1:
+	$(SIGNOFF_A1) -j 8
+
 # After a change that moves the main figures: renew runs/signoff.csv, then commit it
 signoff-record:
 	$(SIGNOFF) -j 8 --record
+
+signoff-record-a1:
+	$(SIGNOFF_A1) -j 8 --record
+
+# Own checks of the A1 database; the RTL checks (x_reset) read A0's sources only
+checks-a1:
+	@status=0; \
+	for check in check-floorplan check-scan check-spares check-slvt check-scan-shift check-a1-metal; do \
+		$(MAKE) --no-print-directory $$check CHECK_DB=$(A1)/final.odb || status=1; \
+	done; \
+	$(MAKE) --no-print-directory check-port-clocks CTS_DB=$(A1)/final.odb || status=1; \
+	exit $$status
 
 # Constraints and taps on the placed database
 early: place

@@ -377,3 +377,77 @@ take a snapshot or clear the counters without a command.
 AHB-Lite transfers during the fabric reset get the ERROR response, as
 described above. The first transfer whose address phase ends at the third
 fabric_clk edge after ``fabric_rst_n`` rises, or later, is taken normally.
+
+Revision A1
+-----------
+
+Revision A1 changes two functions and no port, register address or timing.
+Everything above holds for A1 except where this section says otherwise.
+
+Runner-up
+~~~~~~~~~
+
+A1 offers the runner-up only when its counter is 2 or more. The runner-up is
+chosen as in *Response contents*; ``first_target`` does not change. On a hit:
+
+============================================ ============ =========================
+Hit way holds                                second_valid second_target
+============================================ ============ =========================
+One valid slot                               0            0
+A runner-up with a counter of 0 or 1         0            Target of the runner-up
+A runner-up with a counter of 2 or more      1            Target of the runner-up
+============================================ ============ =========================
+
+A runner-up with a counter below 2 is withheld, but ``second_target`` still
+carries its target. A requester uses ``lookupN_resp_second_target`` only while
+``lookupN_resp_second_valid`` is high. Since no valid slot outranks the
+strongest one, ``second_valid`` is high exactly when the way holds two valid
+slots with a counter of 2 or more. While ``lookupN_resp_valid`` or
+``lookupN_resp_hit`` is low, every response field is zero, as in A0.
+
+Overflow flags
+~~~~~~~~~~~~~~
+
+Each resolution queue has a sticky overflow flag in the core domain. A1 reads
+the flags in SNAP_STATUS:
+
+==== ============ ===============================================
+Bit  Name         Description
+==== ============ ===============================================
+0    INIT_DONE    The table initialization had finished
+1    LOOKUP_EN    The synchronized LOOKUP_EN seen by the core
+2    UPDATE_EN    The synchronized UPDATE_EN seen by the core
+3    OVERFLOW0    Queue 0 dropped a resolution since the last
+                  counter clear or core reset
+4    OVERFLOW1    Queue 1 dropped a resolution since the last
+                  counter clear or core reset
+31:5 reserved     Read zero
+==== ============ ===============================================
+
+The flag of queue N is set at the core_clk edge at which a resolution of port
+N is dropped, the edge at which DROPSN counts it. It stays set through any
+later traffic. The core clears both flags in the cycle in which it clears the
+counters for a clear command, and during a core reset. A snapshot copies the
+flags in the cycle in which it copies the counters, so OVERFLOWN is 1 exactly
+when DROPSN of the same snapshot is not zero, unless DROPSN has wrapped.
+
+A drop in the cycle of the clear is lost: the clear wins, DROPSN does not
+count the drop and OVERFLOWN stays 0. A drop in the next cycle sets the flag.
+
+Outcomes with a flag set:
+
+=============== ======= ===========================================================
+Event           Flag    SNAP_STATUS bit of the flag
+=============== ======= ===========================================================
+Snapshot        Kept    1 once SNAPSHOT_VALID is set
+Clear           Cleared 0 in later snapshots, until a new drop
+Core reset      Cleared 0 while SNAPSHOT_VALID is low, then 0 in the next snapshot
+                        unless a drop came before it
+Fabric reset    Kept    0 while SNAPSHOT_VALID is low, then 1 in the next snapshot
+Both resets     Cleared As for a core reset
+=============== ======= ===========================================================
+
+Either reset clears SNAPSHOT_VALID, so the snapshot registers read zero until
+a new snapshot completes. A clear command that a fabric reset discards does
+not clear the flags. Resolutions are ignored while the core is in reset or
+initialization and while UPDATE_EN is low, so no flag is set then.

@@ -1,0 +1,292 @@
+Genkwa-ITP integration guide
+============================
+
+Genkwa-ITP is delivered as one hard block, ``genkwa_itp``, in ASAP7. The
+eight ``fakeram_256x128`` SRAMs stand in a row along the north edge, the logic
+lies in a strip below them, and every signal pin sits on the die edge. This
+guide gives what you need to place the block in a chip, connect its supplies
+and time it. The figures come from run r08b (commit ``b14665e``) unless
+another run is named, and the closing run from a clean checkout of
+``ad8b178`` repeated them exactly. Outline, pin and supply figures were read
+from the A0 database itself.
+
+Outline and pins
+----------------
+
+============================ =================================================
+Item                         Value
+============================ =================================================
+Die                          232.416 x 146.88 um (34,137 um2), origin at (0, 0)
+Core                         228.096 x 142.56 um, 2.16 um inside the die edge
+SRAMs                        8, along the north edge of the core
+Signal routing in the block  M2 to M7, clock trees on M4 to M7
+Obstruction                  M1 to M9 over the whole outline in the abstract
+============================ =================================================
+
+The abstract LEF obstructs every routing layer over the whole outline, so you
+must route no chip signal across the block. Only the chip supply grid lands on
+the block, on its M9 pins (see *Power*).
+
+============ ===== ======================================================= =====
+Edge         Layer Ports                                                   Pins
+============ ===== ======================================================= =====
+West         M4    ``lookup0_*``, ``lookup1_*``                            414
+East         M4    ``resolve0_*``, ``resolve1_*``                          314
+North        M5    ``fill_out_valid``, even bits of ``fill_out_data``      145
+North        M7    odd bits of ``fill_out_data``                           144
+South        M5    ``fill_in_*``, ``ahb_*``, clocks, resets, scan controls 377
+South        M7    ``scan_in``, ``scan_out``                               32
+============ ===== ======================================================= =====
+
+The 1,426 signal pins sit on routing tracks at the die edge. On the south edge
+the clock, reset and scan control pins lie just west (``core_*``, ``scan_en``,
+``scan_mode``) and east (``fabric_*``) of the fill inputs, and the AHB-Lite
+pins east of the fabric pins. The north fill outputs lie inside the corridor
+between the two SRAM banks, straight above the fill inputs, so the fill bus
+can continue north without a detour. The spans are given in *Genkwa-ITP
+floorplan*, *Pins*, and the port list in *Genkwa-ITP interface*, *Ports*.
+
+Clocks and resets
+-----------------
+
+The block has two clocks, which are asynchronous to each other. Both enter at
+the south centre and each has its own tree inside the block.
+
+========== ====== ============== ========== ===================== ==============
+Clock      Mode   Period         Frequency  Setup / hold          Domain
+                                            uncertainty
+========== ====== ============== ========== ===================== ==============
+core_clk   func   1.25 ns        800 MHz    40 / 8 ps             lookup,
+                                                                  resolution,
+                                                                  table, fill
+fabric_clk func   2.5 ns         400 MHz    80 / 8 ps             AHB-Lite slave
+core_clk   shift  10 ns          100 MHz    40 / 8 ps
+fabric_clk shift  10 ns          100 MHz    80 / 8 ps
+========== ====== ============== ========== ===================== ==============
+
+At sign-off the clock latency was 266.8 ps and the skew 68.5 ps at SS, and
+the clock slew was 31.2 ps. The Liberty views carry the latency in their
+arcs, so you must not add it again at the top level.
+
+Both resets are active low and asynchronous, and each is synchronized by two
+flip-flops in its own domain. You may assert either reset alone. A core reset
+lets the fabric domain run on and aborts a pending snapshot or clear command.
+A fabric reset lets the core run on, and the core enables return to 1 within
+three core_clk cycles. The fill stage has no reset and keeps working through
+a core reset.
+
+============================== ================================================
+Rule                           Value
+============================== ================================================
+Minimum low time, either pin   8 fabric_clk cycles and 16 core_clk cycles
+                               (20 ns in func mode)
+Clocks during reset            both must run while either reset is asserted
+Lookups after core reset       ``lookupN_ready`` low for the 256 core_clk
+                               cycles of table initialization
+Reset pin timing               1.25 ns to its synchronizer, no hold check
+============================== ================================================
+
+What each reset clears is given in *Genkwa-ITP interface*, *Reset*.
+
+Port budgets
+------------
+
+Each budget is the delay outside the block, counted from the mean clock
+arrival at the block's registers. In the hand-off SDC every such delay is
+written against the register clock pin nearest that mean (``-reference_pin``),
+so the SDC must be read with the block's own netlist. Every minimum is 0 ps.
+
+=============================== ============== ================ =================
+Ports                           Clock          func, max        shift, max
+=============================== ============== ================ =================
+``lookupN_*`` inputs, outputs   core_clk       450 ps           450 ps
+``resolveN_*`` inputs           core_clk       650 ps           650 ps
+``fill_in_*``                   core_clk       600 ps           600 ps
+``fill_out_*``                  core_clk       500 ps           500 ps
+``ahb_*`` inputs, outputs       fabric_clk     1,100 ps         1,100 ps
+``scan_in[0:14]``,              core_clk       500 ps           4,000 ps
+``scan_out[0:14]``
+``scan_in[15]``,                fabric_clk     1,000 ps         4,000 ps
+``scan_out[15]``
+=============================== ============== ================ =================
+
+The functional budgets keep their values in shift mode. In func mode the
+scan ports carry no data and get a loose budget only so that every port is
+timed. Paths between the two clocks are bounded at 1.25 ns without clock
+latency and have no hold check.
+
+Sign-off assumed a ``BUFx4_ASAP7_75t_R`` driving every input and a 4 fF load
+on every output. The hand-off SDCs keep that drive and load, while the
+Liberty views leave them out, so that your own drivers and loads time the
+ports.
+
+Power
+-----
+
+The supply pins are the block's M9 straps, and the supply is 0.7 V.
+
+====== ===== ====== ======== ======== =================== =====================
+Net    Layer Straps Width    Pitch    x of the straps     Length
+====== ===== ====== ======== ======== =================== =====================
+VDD    M9    23     2.0 um   10 um    8.66 to 228.66 um   142.58 um, the core
+                                                          height
+VSS    M9    23     2.0 um   10 um    6.16 to 226.16 um   the same
+====== ===== ====== ======== ======== =================== =====================
+
+The static IR drop was checked with the chip grid landing on the M9 straps at
+15 feed points per net, on a 50 um grid.
+
+====== ============================================== ======================
+Net    Feed points, x (um)                            y (um)
+====== ============================================== ======================
+VDD    8.66, 58.66, 108.66, 158.66, 208.66            23.44, 73.44, 123.44
+VSS    6.16, 56.16, 106.16, 156.16, 206.16            23.44, 73.44, 123.44
+====== ============================================== ======================
+
+You must feed the block at these points or more densely. The check took the
+workload's power of 57.87 mW, of which 50.78 mW is in the SRAMs (their
+Liberty power plus 4 mW each). That is 82.7 mA on each net at 0.7 V, or about
+5.5 mA per feed point, and it gave a drop of 1.89% (13.2 mV) against the
+limit of 3% (21 mV). The SRAM power is an assumption of the specification,
+not a characterized figure, so the drop is an estimate. The grid inside the
+block is derived in *Genkwa-ITP floorplan*, *Power grid*.
+
+Timing views
+------------
+
+The Liberty views are timing models of the whole block in func mode, written
+from the routed database with its extracted SPEF and propagated clocks. Each
+corner is written in a session of its own, because a session that holds
+several corners gives the fast view the slow corner's delays. The SDCs are
+written in a third session, so that no constraint read for one view reaches
+another.
+
+========== ============================= =========================================
+View       Standard cells                SRAM
+========== ============================= =========================================
+SS         0.63 V, 100 C                 typical view (0.7 V, 25 C), 10% derate
+FF         0.77 V, 0 C                   typical view (0.7 V, 25 C), 10% derate
+========== ============================= =========================================
+
+The SRAM macro has only a typical-corner view, which serves at every corner
+with a 10% derate, so every timing figure that involves an SRAM is an
+estimate. The worst setup path, from the bank 1 SRAM read to
+``u_bank1/result_data_q[69]``, is one of them. The standard cells carry a 5%
+derate.
+
+There is no Liberty view of the shift mode. You time shift with the netlist,
+the SPEF and ``genkwa_itp_shift.sdc``, which holds ``scan_en`` and
+``scan_mode`` at 1.
+
+============================== ============================== ===============
+Result at sign-off             Value                          Limit
+============================== ============================== ===============
+Setup, func, SS / TT / FF      +107.7 / +302.8 / +364.6 ps    no negative
+Hold, func and shift, FF       +6.9 ps (SS +11.3, TT +9.8)    no negative
+Setup, shift, SS               +918.1 ps                      no negative
+Slew                           0.3091 ns at SS, 0.2222 ns     0.32 ns
+                               at FF
+Port register skew             25.9 ps                        5% of period or
+                                                              30 ps
+============================== ============================== ===============
+
+The hold slack of the input ports depends on which register the budgets take
+as the mean, and can move by up to 10 ps when the tree changes.
+
+Scan
+----
+
+The block has 16 scan chains. Every flop is on exactly one chain, and no
+chain mixes the clock domains.
+
+========== ========== ================ =================================
+Chains     Clock      Flops each       Pins
+========== ========== ================ =================================
+0 to 14    core_clk   432 or 433       ``scan_in[k]`` to ``scan_out[k]``
+15         fabric_clk 63               ``scan_in[15]`` to ``scan_out[15]``
+========== ========== ================ =================================
+
+To enter shift mode, hold ``scan_mode`` at 1, which keeps every clock gate
+open, and ``scan_en`` at 1, which selects the scan input of every flop. Then
+run both clocks at 10 ns with both resets deasserted. In func mode you must
+hold both pins at 0. The scan flops have only an inverting output, so the
+data inverts at every flop, and the netlist gives the number of inversions
+of each chain. No chain ends on the first stage of a synchronizer. The chains
+are described in *Genkwa-ITP floorplan*, *Scan chains*.
+
+Revisions A0 and A1
+-------------------
+
+Revision A1 is a metal-only change of the routed A0 database. It makes two
+functional changes from spare gates and tie cells. A1 has not been built
+yet, so this guide gives no A1 figures.
+
+=============================== =========================== =============================
+Item                            A0                          A1
+=============================== =========================== =============================
+Runner-up target                offered for any second      offered only when its counter
+                                valid slot                  is 2 or more
+SNAP_STATUS bits 3 and 4        reserved, read 0            sticky queue-overflow flags of
+                                                            resolution ports 0 and 1, set
+                                                            by a drop and cleared by a
+                                                            clear command or a core reset
+Cells and their places          reference                   the same
+Layers through M1               reference                   the same
+Routing from V1 up              reference                   changed at the reconnected
+                                                            spare and tie pins
+Outline, pins, LEF              reference                   the same
+Liberty, SPEF, netlist          reference                   new
+=============================== =========================== =============================
+
+``make xor`` compares the two GDS files on every layer and datatype. The
+base layers must be equal, the metal layers may differ, and a layer that
+fits neither class fails the comparison. The placed cells of the top (cell
+name and transform, vias left out) must be equal too. The report is part of
+the A1 hand-off. ``make xor-bad`` shows the comparison failing on a copy of
+A0 with one M1 shape moved by 36 nm.
+
+=========== ================================================================
+Class       Layers
+=========== ================================================================
+Base        well, substrate, fin, gate, dummy, gate cut, active, select,
+            SDT, Vt, SRAM, boundary, text and die area layers, LIG, LISD, V0
+            and M1, each with its pin, label, net and blockage datatypes, and
+            the placement blockages (31/0)
+Metal       V1 to V9 and M2 to M9, with their datatypes
+=========== ================================================================
+
+Note that a V1 pad that reaches past its M1 pin is M1 metal. In A0, 145 of
+the 3,513 V1 pads on the pins that A1 uses reach past their pin (run r08),
+so A1 fails the comparison if it removes such a via or adds one.
+
+Hand-off files
+--------------
+
+``make handoff`` writes both revisions, A0 from ``build/flow`` and A1 from
+``build/a1``, and stops at once when A1 has not been built.
+``make handoff-a0`` and ``make handoff-a1`` write one revision each. A view is
+written again only when its inputs change. On A0 the three sessions took 27,
+37 and 39 s on four threads, and the XOR of A1 takes about a minute. Each
+revision has its own folder, ``build/handoff/a0`` or ``build/handoff/a1``,
+with these files.
+
+============================== ==============================================
+File                           Content
+============================== ==============================================
+``genkwa_itp_ss.lib``          Liberty timing model, func mode, SS
+``genkwa_itp_ff.lib``          Liberty timing model, func mode, FF
+``genkwa_itp_func.sdc``        Flattened constraints of func mode
+``genkwa_itp_shift.sdc``       Flattened constraints of shift mode
+``genkwa_itp.lef``             Abstract LEF with pins and obstructions
+``genkwa_itp.v``               Netlist without fill, decap and tap cells
+``genkwa_itp.spef``            Extracted parasitics of the final database
+``genkwa_itp.gds``             GDS, standard cells as instances, SRAM cell
+                               empty
+``genkwa_itp.odb``             Final OpenROAD database
+``a1_xor.txt``                 GDS XOR report of A1 against A0 (A1 only)
+``eco/*.tcl``                  ECO scripts of the change (A1 only)
+``eco/*.patch``                RTL patches of the change (A1 only)
+============================== ==============================================
+
+The GDS holds an empty cell for each SRAM, because the macro abstract has no
+layout. You must merge the SRAM layout before you stream out the chip.

@@ -1,0 +1,32 @@
+# Genkwa-ITP revision A1: sources and function checks
+#
+# The A1 sources are the A0 rtl/ and tb/ with the eco patches applied, in
+# build/a1/src. The A0 files are never changed.
+
+A1_SRC := build/a1/src
+A1_PATCHES := eco/a1_change1.patch eco/a1_change2.patch eco/a1_bench.patch
+A1_CONFIG := signoff/genkwa_itp_a1.toml
+A1_JOBS := 4
+
+.PHONY: a1-source a1-bench a1-mutants
+
+# Fresh copy, then each patch in order; a reject, fuzz or offset stops the build
+a1-source:
+	rm -rf $(A1_SRC)
+	mkdir -p $(A1_SRC)
+	cp -R rtl tb $(A1_SRC)/
+	@set -e; for p in $(A1_PATCHES); do \
+		echo "a1-source: $$p"; \
+		log=$$(patch -p1 -d $(A1_SRC) --batch --forward --fuzz=0 --reject-file=- --no-backup-if-mismatch < $$p) \
+			|| { echo "$$log"; echo "a1-source: $$p does not apply" >&2; exit 1; }; \
+		echo "$$log"; \
+		if echo "$$log" | grep -qiE "fuzz|offset"; then echo "a1-source: $$p applies only with fuzz or offset" >&2; exit 1; fi; \
+	done
+
+# Design description and every bench run on the A1 sources
+a1-bench: a1-source
+	signoff run $(A1_CONFIG) --only design,bench -j $(A1_JOBS) --out build/a1h/bench
+
+# Coverage and mutants of the A1 sources
+a1-mutants: a1-source
+	signoff run $(A1_CONFIG) --only coverage,mutants -j $(A1_JOBS) --out build/a1h/mutants

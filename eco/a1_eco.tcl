@@ -1,0 +1,123 @@
+# Genkwa-ITP revision A1 on the routed A0 block
+
+source flow/scripts/common.tcl
+source flow/scripts/eco_route.tcl
+source eco/a1_wires.tcl
+set a0_db [expr {[info exists ::env(A0_DB)] ? $::env(A0_DB) : "build/flow/final.odb"}]
+if {[file normalize $build_dir] eq [file normalize [file dirname $a0_db]]} {
+    error "a1: the revision must not write into A0's folder $build_dir"
+}
+file mkdir $build_dir/reports
+set read_lefs 0
+source flow/scripts/libraries.tcl
+puts "a1: reading $a0_db"
+read_db $a0_db
+set ::clock_tree_built 1
+read_constraints $flow_sdc
+set_parasitics
+set before [placement_snapshot]
+set start [clock seconds]
+
+# Reconnect spare and tie cells
+global_route -start_incremental
+source eco/a1_common.tcl
+source eco/a1_change1.tcl
+source eco/a1_change2.tcl
+puts "a1: [dict size $released] nets lose pins, [dict size $gained] nets gain pins"
+
+# Note A0's V1 pads that reach past their pins on the nets that change
+set changed_nets {}
+foreach name [lsort -unique [concat [dict keys $released] [dict keys $gained]]] {
+    lappend changed_nets [$block findNet $name]
+}
+set a0_outside [pads_outside_pins $changed_nets $released]
+puts "a1: [dict size $a0_outside] pins of the changed nets have A0 pads past the pin"
+
+# Route every changed net again
+# The router keeps every net that has a wire, so a net that gains a pin must lose its old one. A net
+# that loses a pin loses its wire in the incremental global route anyway.
+set rerouted $changed_nets
+foreach net $rerouted {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+puts "a1: [llength $rerouted] nets are routed again"
+
+# Hold every other wire, so that the router cannot move it
+global_route -end_incremental -verbose
+set held [hold_nets]
+puts "a1: [llength $held] routed nets held as special wiring"
+
+# Route the changed nets in a session of their own
+# The router stops in its last step when it writes access points into a database that holds special
+# nets (a crash in dbITerm::setAccessPoint), so it reads the block from a DEF and its wires come back
+# as shapes.
+set held_def $build_dir/a1_held.def
+set shapes_file $build_dir/a1_routed_shapes.tcl
+set drc_report $build_dir/reports/a1_route_drc.rpt
+file delete -force $shapes_file $drc_report
+write_def $held_def
+set route_start [clock seconds]
+exec env A1_HELD_DEF=$held_def A1_ROUTED_SHAPES=$shapes_file A1_DRC_REPORT=$drc_report \
+    NUM_CORES=[thread_count] openroad -exit -no_init -threads [thread_count] eco/a1_route_held.tcl \
+    > $build_dir/logs/a1_route_held.log 2>@1
+puts "a1: detailed route took [expr {[clock seconds] - $route_start}] s, log in $build_dir/logs/a1_route_held.log"
+set markers 0
+if {[file exists $drc_report]} {
+    set report [open $drc_report]
+    set markers [regexp -all -line {^\s*violation type:} [read $report]]
+    close $report
+}
+puts "a1: $markers violations left"
+if {$markers} {
+    error "a1: the route left $markers violations, see $drc_report"
+}
+
+# Take the routed wires back and release the held ones
+set expected {}
+foreach net $rerouted {
+    dict set expected [$net getName] 1
+}
+set file [open $shapes_file]
+set routed 0
+while {[gets $file line] >= 0} {
+    lassign $line name shapes
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net isSpecial] || ![dict exists $expected $name]} {
+        error "a1: the route returned $name, which is no changed net"
+    }
+    write_wire $net $shapes
+    incr routed
+}
+close $file
+release_nets $held
+puts "a1: $routed routed nets taken back, [llength $held] held nets released"
+foreach net $rerouted {
+    if {[$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+        error "a1: [$net getName] was not routed"
+    }
+}
+
+# Keep M1 as in A0 on the changed nets
+set unfitted {}
+foreach net $changed_nets {
+    lappend unfitted {*}[fit_pads $net $a0_outside]
+}
+foreach line $unfitted {
+    puts "a1: M1 changes: $line"
+}
+puts "a1: [llength $unfitted] V1 pads change M1"
+
+# Check that no cell was added, moved or resized
+set changed [changed_cells $before]
+if {[llength $changed] || [dict size $before] != [llength [$block getInsts]]} {
+    error "a1: cells changed: [lrange $changed 0 9]"
+}
+global_connect
+check_placement -verbose
+
+# Write the database and the DEF before any extraction, which would drop the router's patches
+write_db $build_dir/final.odb
+write_def $build_dir/final.def
+puts "a1: wrote $build_dir/final.odb and $build_dir/final.def in [expr {[clock seconds] - $start}] s"
