@@ -47,7 +47,7 @@ signoff-record-a1:
 # Own checks of the A1 database; the RTL checks (x_reset) read A0's sources only
 checks-a1:
 	@status=0; \
-	for check in check-floorplan check-scan check-spares check-slvt check-scan-shift check-a1-metal; do \
+	for check in check-floorplan check-scan check-spares check-slvt check-scan-shift check-a1-metal xor-bad; do \
 		$(MAKE) --no-print-directory $$check CHECK_DB=$(A1)/final.odb || status=1; \
 	done; \
 	$(MAKE) --no-print-directory check-port-clocks CTS_DB=$(A1)/final.odb || status=1; \

@@ -63,6 +63,6 @@ with special nets, and its wires are read back as shapes.
 The V1 pads of the new routes are then fitted to M1 as it was. A pad that
 reaches past its pin is moved along its M2 track to the nearest place inside
 the pin, and an A0 pad that reached past a pin and is gone is drawn again as
-an M1 patch on that pin. The ASAP7 V1 pad is 22 nm tall, so it overhangs the
+a short M1 wire on that pin. The ASAP7 V1 pad is 22 nm tall, so it overhangs the
 18 nm arms and the ends of many cell pins, and without this step a changed
 net would change M1. ``make xor`` then checks the whole GDS.

@@ -272,7 +272,9 @@ proc area_outside {box boxes} {
 # Put a net's V1 pads back inside its pins and restore A0's pads
 # A pad that reaches past its pin and past A0's M1 is moved along its M2 track to the nearest place
 # where it lies inside the pin, with the M2 wire drawn on to it. An A0 pad past a pin that the new
-# wire no longer covers is drawn again as an M1 patch on the pin, so that M1 stays as in A0.
+# wire no longer covers is drawn again as a short M1 wire on the pin, so that M1 stays as in A0. A patch
+# would do on a routed net, but on a net left with one pin the extraction stops on a wire of patches
+# only (an assertion in its RC network).
 proc fit_pads {net a0_outside} {
     set pins [$net getITerms]
     set shapes [read_wire $net]
@@ -326,10 +328,7 @@ proc fit_pads {net a0_outside} {
         if {![dict exists $a0_outside $key]} continue
         foreach pad [dict get $a0_outside $key] {
             if {![area_outside $pad [concat [pin_m1 $iterm] $covered]]} continue
-            lassign $pad - x1 y1 x2 y2
-            set x [expr {($x1 + $x2) / 2}]
-            set y [expr {($y1 + $y2) / 2}]
-            lappend shapes [list patch M1 ROUTED $x $y [expr {$x1 - $x}] [expr {$y1 - $y}] [expr {$x2 - $x}] [expr {$y2 - $y}]]
+            lappend shapes [pad_segment $pad]
             set changed 1
             puts "a1: [$net getName]: A0 pad drawn again on [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
         }
@@ -338,6 +337,22 @@ proc fit_pads {net a0_outside} {
         write_wire $net $shapes
     }
     return $left
+}
+
+# M1 wire that covers exactly a pad, with the default extension of half its width at each end
+proc pad_segment {pad} {
+    lassign $pad - x1 y1 x2 y2
+    set width [[[ord::get_db_tech] findLayer M1] getWidth]
+    set half [expr {$width / 2}]
+    if {$x2 - $x1 == $width && $y2 - $y1 >= $width} {
+        set x [expr {($x1 + $x2) / 2}]
+        return [list segment M1 ROUTED $x [expr {$y1 + $half}] {} $x [expr {$y2 - $half}] {} $width]
+    }
+    if {$y2 - $y1 == $width && $x2 - $x1 >= $width} {
+        set y [expr {($y1 + $y2) / 2}]
+        return [list segment M1 ROUTED [expr {$x1 + $half}] $y {} [expr {$x2 - $half}] $y {} $width]
+    }
+    error "a1: pad $pad is no M1 wire of width $width"
 }
 
 # A0 pads past their pins, by pin id, for the given nets and released pins

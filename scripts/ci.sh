@@ -29,6 +29,7 @@ make --no-print-directory mutants > build/ci_mutants.log 2>&1 &
 mutants_pid=$!
 
 step bench make --no-print-directory bench
+step a1-bench make --no-print-directory a1-bench
 step flow make --no-print-directory place timing
 step early make --no-print-directory early
 step check-floorplan make --no-print-directory check-floorplan
