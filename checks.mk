@@ -44,10 +44,12 @@ signoff-record:
 signoff-record-a1:
 	$(SIGNOFF_A1) -j 8 --record
 
-# Own checks of the A1 database; the RTL checks (x_reset) read A0's sources only
+# Own checks of the A1 database
+# The RTL check (x_reset) reads A0's sources, and the A1 metal check judges A0's reserves before they are
+# used, so for A1 the GDS XOR against A0 stands in for it.
 checks-a1:
 	@status=0; \
-	for check in check-floorplan check-scan check-spares check-slvt check-scan-shift check-a1-metal xor-bad; do \
+	for check in check-floorplan check-scan check-spares check-slvt check-scan-shift xor xor-bad; do \
 		$(MAKE) --no-print-directory $$check CHECK_DB=$(A1)/final.odb || status=1; \
 	done; \
 	$(MAKE) --no-print-directory check-port-clocks CTS_DB=$(A1)/final.odb || status=1; \

@@ -45,8 +45,9 @@ group's tie net. No cell is added, moved or resized.
 ============= ====== =================================================== ==========
 Change        Gates  Function                                            Cut pins
 ============= ====== =================================================== ==========
-1, per bank   10     Two eligible slots (4 OAI21, NOR2, 2 NAND2, OR2,    none
-                     AOI21, NAND2)
+1, per bank   11     Two eligible slots (4 OAI21, NOR2, 2 NAND2, OR2,    none
+                     AOI21, NAND2), and an OR2 with joined inputs that
+                     drives the ports' gates
 1, per port   3      Claimed bank with two eligible slots, out of reset  D of
                      (2 NAND2, AOI21)                                    resp_second_valid_q
 2, shared     2      Clear on core reset or clear command (AND2, OR2)    none

@@ -92,8 +92,14 @@ foreach bank {0 1} {
         a1_bank${bank}_slots23_not_both [list A $slot2 B $slot3]]
     set no_pair [place_gate [take_spare AOI21x1 $here "bank $bank no eligible pair but slots 2 and 3"] \
         a1_bank${bank}_no_pair_besides23 [list A1 $either01 A2 $either23 B $both01]]
-    dict set two_eligible $bank [place_gate [take_spare NAND2x1 $here "bank $bank two eligible slots"] \
+    set pair [place_gate [take_spare NAND2x1 $here "bank $bank two eligible slots"] \
         a1_bank${bank}_two_eligible [list A $no_pair B $not_both23]]
+
+    # Drive the lookup ports through a spare OR2 with both inputs joined
+    # The ports' gates lie up to 80 um away, too far for a NAND2x1 within the 0.32 ns slew limit.
+    set at [cell_centre [[$pair getFirstOutput] getInst]]
+    dict set two_eligible $bank [place_gate [take_spare OR2x2 $at "bank $bank two eligible slots, buffered"] \
+        a1_bank${bank}_two_eligible_buffered [list A $pair B $pair]]
 }
 
 # Gate each port's runner-up valid register

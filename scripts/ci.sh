@@ -30,6 +30,7 @@ mutants_pid=$!
 
 step bench make --no-print-directory bench
 step a1-bench make --no-print-directory a1-bench
+step a1-prove make --no-print-directory a1-prove
 step flow make --no-print-directory place timing
 step early make --no-print-directory early
 step check-floorplan make --no-print-directory check-floorplan
