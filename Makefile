@@ -232,3 +232,5 @@ include xor.mk
 include handoff.mk
 xor: gds a1-gds
 handoff: gds timing_final a1-gds a1-timing
+handoff-a0: gds timing_final
+handoff-a1-inputs: a1-gds a1-timing

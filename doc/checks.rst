@@ -289,6 +289,18 @@ runner-up valid registers. The one examined (``spare_0_inv_1/A``) straddles
 the upper edge of an 18 nm tall pin arm, so 11 nm of the 22 nm tall VIA12 pad
 lies beyond the pin. The check fails on those pads, and the miss stays open.
 
+A second attempt was tried on a copy of run r09's final stage and is not
+part of the flow: each of those pads was moved along its M2 track to the
+nearest place inside its pin, with the wire drawn on to it, where no other
+net's M2 comes within 100 nm along the track and no other V1 within 36 nm.
+All 145 pads have such a place on their own track, and 127 were moved, which
+leaves 18 (10 with a 50 nm margin along the track); the others are blocked
+by a neighbour's wire on the same track. The sign-off DRC of that copy passed,
+but the deck ran on 72 of the die's 360 windows only, so the moves are not
+shown clean everywhere. Revision A1 uses the same move on the pads of the
+nets that it changes (``eco/README.rst``), and the GDS XOR below is the check
+that A1 left M1 alone.
+
 ``make check-a1-metal-bad`` shows the check failing on a join. It writes
 ``build/a1check/bad_a1_metal.odb`` from the same database with
 ``scripts/make_bad_a1_metal.tcl``, which adds an M1 wire from the V1 via on
@@ -301,6 +313,25 @@ check fails and names that join. On r07 the copy gives::
     spare input:      3168 pins (576 with an M2 shape),  2 joined by M1,  2 on M1 metal,  2602 via pads, 779 leave the pin
     CHECK a1_metal FAIL: 856 fault(s), first: spare input spare_0_oai21_2/A2: via pad at (10.809, 11.457) um leaves the pin's M1 shape by 147 nm2
     CHECK a1_metal_bad PASS: the check fails on the joined copy
+
+GDS XOR
+-------
+
+``scripts/gds_xor.py`` compares the A1 GDS with A0's (``make xor``). It reads
+both streams with KLayout, merges every layer and datatype that either holds
+on the flattened top cell, and XORs them in tiles on four threads. Layers are
+named from the platform's layer map and classed as base (front-end layers,
+LIG, LISD, V0 and M1, with their pin and label datatypes) or metal (V1 to V9,
+M2 to M9). The check prints each layer with its count and area of
+differences, compares the text labels and the top cell's placements (cell and
+transform), and fails when a base layer differs, a placement differs, or a
+layer cannot be classed. Metal layers may differ and are listed.
+
+``make xor-bad`` writes a copy of A0's GDS with one M1 shape of the top cell
+moved by 36 nm (``scripts/make_bad_gds.py``) and succeeds only when the XOR
+fails and names M1. In run r09 the XOR took 48 s: no difference through M1,
+105,274 placements identical, and M2 to M7 and V1 to V6 differ; the bad copy
+fails on M1 with one polygon of 0.000648 um2.
 
 Results on the routed database
 ------------------------------

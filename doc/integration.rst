@@ -218,8 +218,11 @@ Revisions A0 and A1
 -------------------
 
 Revision A1 is a metal-only change of the routed A0 database. It makes two
-functional changes from spare gates and tie cells. A1 has not been built
-yet, so this guide gives no A1 figures.
+functional changes from 38 spare cells (36 gates and 2 flops) and the two
+reserved tie cells, and it adds, moves and resizes no cell (run r09). Its
+timing at the ports is that of A0 (setup +107.7 ps at SS, hold +6.9 ps at
+FF), so an integration timed with A0's views holds for A1 too, but you should
+use each revision's own Liberty and SPEF.
 
 =============================== =========================== =============================
 Item                            A0                          A1
@@ -256,14 +259,16 @@ Metal       V1 to V9 and M2 to M9, with their datatypes
 =========== ================================================================
 
 Note that a V1 pad that reaches past its M1 pin is M1 metal. In A0, 145 of
-the 3,513 V1 pads on the pins that A1 uses reach past their pin (run r08),
-so A1 fails the comparison if it removes such a via or adds one.
+the 3,513 V1 pads on the pins that A1 may use reach past their pin, so the A1
+change fits the pads of every net it reroutes back to A0's M1
+(``eco/README.rst``). In run r09 the XOR is empty through M1, and M2 to M7
+and V1 to V6 differ.
 
 Hand-off files
 --------------
 
 ``make handoff`` writes both revisions, A0 from ``build/flow`` and A1 from
-``build/a1``, and stops at once when A1 has not been built.
+``build/a1``, and builds A1 first when it is missing.
 ``make handoff-a0`` and ``make handoff-a1`` write one revision each. A view is
 written again only when its inputs change. On A0 the three sessions took 27,
 37 and 39 s on four threads, and the XOR of A1 takes about a minute. Each

@@ -99,3 +99,13 @@ A dash means that the stage was not reached.
      - 0
      - 4,693.2
      - ``r08_closure.rst``
+   * - r09
+     - 6ee975c
+     - both revisions, A1 as a metal-only change
+     - +107.7 (A0 and A1, SS)
+     - 0
+     - +6.9
+     - 0
+     - 0
+     - 4,693.2 (A1 adds no cell)
+     - ``r09_revision_a1.rst``

@@ -17,3 +17,21 @@ genkwa_itp,setup_slack_ns,0.107652
 genkwa_itp,synth_cells,21039
 genkwa_itp,timed_endpoints,28850
 genkwa_itp,wire_length_um,420373
+genkwa_itp-a1,bench_cycles,7288
+genkwa_itp-a1,bench_lookup_latency_cycles,6
+genkwa_itp-a1,bench_predictions_per_cycle,2
+genkwa_itp-a1,bench_workload_end_ns,8504.5
+genkwa_itp-a1,bench_workload_start_ns,4078.1
+genkwa_itp-a1,cell_area_um2,4693.24
+genkwa_itp-a1,core_area_um2,32517.4
+genkwa_itp-a1,die_area_um2,34137.3
+genkwa_itp-a1,excepted_endpoints,172
+genkwa_itp-a1,exceptions,10
+genkwa_itp-a1,hold_slack_ns,0.006886
+genkwa_itp-a1,max_delays_ns,1.25
+genkwa_itp-a1,period_ns,1.25
+genkwa_itp-a1,power_mw,57.8653
+genkwa_itp-a1,setup_slack_ns,0.107682
+genkwa_itp-a1,synth_cells,20690
+genkwa_itp-a1,timed_endpoints,28858
+genkwa_itp-a1,wire_length_um,421386
