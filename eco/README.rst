@@ -66,4 +66,10 @@ reaches past its pin is moved along its M2 track to the nearest place inside
 the pin, and an A0 pad that reached past a pin and is gone is drawn again as
 a short M1 wire on that pin. The ASAP7 V1 pad is 22 nm tall, so it overhangs the
 18 nm arms and the ends of many cell pins, and without this step a changed
-net would change M1. ``make xor`` then checks the whole GDS.
+net would change M1.
+
+The router of that session keeps no corner spacing to special wiring, so the
+whole block is then routed once more with every net keeping its wire, as in
+the routed ECO stage. The nets that this repair moves get their pads fitted
+in the same way, against A0's own pads. ``make xor`` then checks the whole
+GDS.

@@ -18,6 +18,13 @@ set_parasitics
 set before [placement_snapshot]
 set start [clock seconds]
 
+# Keep A0's wires, for the pads of any net that a later route moves
+set a0_wires [dict create]
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+    dict set a0_wires [$net getName] [read_wire $net]
+}
+
 # Reconnect spare and tie cells
 global_route -start_incremental
 source eco/a1_common.tcl
@@ -108,6 +115,82 @@ foreach line $unfitted {
     puts "a1: M1 changes: $line"
 }
 puts "a1: [llength $unfitted] V1 pads change M1"
+
+# Repair the block with every wire released
+# The held route keeps no corner spacing to the special wiring that stands for the held nets, so the
+# whole block is routed once more with every net keeping its wire. Nets with a cut end on a pin and
+# clock nets are prepared as in the routed ECO stage (flow/scripts/eco_route.tcl).
+set before_repair [dict create]
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+    dict set before_repair [$net getName] [read_wire $net]
+}
+global_route -start_incremental
+set cut [nets_with_cut_pin_ends]
+foreach name $cut {
+    odb::dbWire_destroy [[$block findNet $name] getWire]
+}
+global_route -end_incremental -verbose
+set rules {}
+foreach net [$block getNets] {
+    if {[$net getWire] eq "NULL" || [$net getNonDefaultRule] eq "NULL"} continue
+    dict set rules [$net getName] [$net getNonDefaultRule]
+    $net setNonDefaultRule NULL
+}
+puts "a1: repair route, [llength $cut] nets with a cut end on a pin routed again, [dict size $rules] rules cleared"
+set repair_report $build_dir/reports/a1_repair_drc.rpt
+set repair_start [clock seconds]
+detailed_route -droute_end_iter 30 -save_guide_updates \
+    -via_in_pin_bottom_layer M1 -via_in_pin_top_layer M1 \
+    -output_drc $repair_report -verbose 1
+dict for {name rule} $rules {
+    [$block findNet $name] setNonDefaultRule $rule
+}
+set markers 0
+if {[file exists $repair_report]} {
+    set report [open $repair_report]
+    set markers [regexp -all -line {^\s*violation type:} [read $report]]
+    close $report
+}
+puts "a1: repair route took [expr {[clock seconds] - $repair_start}] s and left $markers violations"
+if {$markers} {
+    error "a1: the repair route left $markers violations, see $repair_report"
+}
+
+# Fit the pads of the nets that the repair moved to A0's M1
+set moved_nets {}
+set moved_outside {}
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$net isSpecial] || [$net getWire] eq "NULL" || ![dict exists $before_repair $name]} continue
+    if {[lsort [read_wire $net]] eq [lsort [dict get $before_repair $name]]} continue
+    lappend moved_nets $net
+    if {![dict exists $a0_wires $name]} continue
+    foreach shape [dict get $a0_wires $name] {
+        if {[lindex $shape 0] ne "via"} continue
+        foreach box [shape_boxes $shape] {
+            if {[lindex $box 0] ne "M1"} continue
+            foreach iterm [$net getITerms] {
+                if {[any_touch [list $box] [pin_boxes $iterm]] && [area_outside $box [pin_m1 $iterm]]} {
+                    dict lappend moved_outside [$iterm getId] $box
+                }
+            }
+        }
+    }
+}
+dict for {key boxes} $a0_outside {
+    if {![dict exists $moved_outside $key]} {
+        dict set moved_outside $key $boxes
+    }
+}
+set unfitted {}
+foreach net $moved_nets {
+    lappend unfitted {*}[fit_pads $net $moved_outside]
+}
+foreach line $unfitted {
+    puts "a1: M1 changes: $line"
+}
+puts "a1: the repair moved [llength $moved_nets] nets, [llength $unfitted] of their V1 pads change M1"
 
 # Check that no cell was added, moved or resized
 set changed [changed_cells $before]
