@@ -124,6 +124,33 @@ special wiring that stood for the held nets. One cluster on
 end-of-line rules on M2) lies where a V1 pad was moved along its track. The
 A1 figures were written into ``runs/signoff.csv`` by that run (``--record``).
 
+Run r09b: repair route
+----------------------
+
+Commit ``f5eff3f`` adds a repair to the A1 stage: after the held route and
+the pad fitting, the whole block is routed once more with every net keeping
+its wire (six nets with a cut end on a pin routed again, 130 clock rules
+cleared as in the routed ECO stage), and the pads of the nets that this
+moves are fitted against A0's own pads. The stage ran by hand with the make
+stage's settings (eight threads) on r09's A0 ``final.odb``, and the sign-off
+command ran on its database; a clean ``make signoff`` of that commit has not
+been run yet.
+
+===================================== =====================================
+Item                                  Run r09b
+===================================== =====================================
+Violations after the held route       0 (router's own count)
+Repair route                          824 s, 40 violations in its first
+                                      pass, 0 left
+Nets moved by the repair              49, every pad fitted, 0 past A0's M1
+Whole A1 stage                        1,089 s
+GDS XOR through M1                    empty; M2 to M7 and V1 to V6 differ
+second_valid registers, SS            +434.5 / +444.6 ps
+Sign-off command                      SIGNOFF PASS genkwa_itp-a1, 30 passed;
+                                      routing, drc (72 of 360 windows),
+                                      equiv, frozen, record among them
+===================================== =====================================
+
 Open
 ----
 
@@ -132,7 +159,10 @@ Open
   (10 with a 50 nm margin); it is not in the flow, and the sign-off DRC of
   that copy ran on 72 of 360 windows only. The row stays in
   ``signoff/pending``.
-- A1's pad moves are held clear of other nets only by the router's DRC of
-  the changed nets and the sign-off DRC's windows, not by a rule check of
-  their own.
+- A1's pad moves after the repair route are checked only by the sign-off
+  routing check and the DRC's sampled windows, not by a rule check of their
+  own.
+- Run r09b's A1 database was made outside a clean ``make signoff``; the next
+  closing run must build both revisions from one clean checkout of
+  ``f5eff3f`` or later.
 - No release was made.

@@ -109,3 +109,13 @@ A dash means that the stage was not reached.
      - 0
      - 4,693.2 (A1 adds no cell)
      - ``r09_revision_a1.rst``
+   * - r09b
+     - f5eff3f
+     - A1 with the repair route, sign-off
+     - +107.7 (SS)
+     - 0
+     - +6.9
+     - 0
+     - 0
+     - 4,693.2 (no cell added)
+     - ``r09_revision_a1.rst``
