@@ -149,6 +149,8 @@ second_valid registers, SS            +434.5 / +444.6 ps
 Sign-off command                      SIGNOFF PASS genkwa_itp-a1, 30 passed;
                                       routing, drc (72 of 360 windows),
                                       equiv, frozen, record among them
+Own checks on that database           floorplan, scan, spares, slvt and
+                                      scan_shift pass
 ===================================== =====================================
 
 Open
