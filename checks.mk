@@ -31,11 +31,15 @@ signoff: gds timing_final clocks_final reserve picture_final a1 xor handoff
 	$(MAKE) --no-print-directory checks-a1 || status=1; \
 	exit $$status
 
+# RELEASE=1 applies the release bars and writes the figures to runs/signoff.csv, so that one clean
+# `make signoff RELEASE=1` is the release run of both revisions.
+SIGNOFF_FLAGS := $(if $(filter 1,$(RELEASE)),--release --record,)
+
 signoff-run:
-	$(SIGNOFF) -j 8
+	$(SIGNOFF) -j 8 $(SIGNOFF_FLAGS)
 
 signoff-run-a1:
-	$(SIGNOFF_A1) -j 8
+	$(SIGNOFF_A1) -j 8 $(SIGNOFF_FLAGS)
 
 # After a change that moves the main figures: renew runs/signoff.csv, then commit it
 signoff-record:
