@@ -6,7 +6,7 @@ CHECK_DB ?= $(BUILD)/9_place.odb
 CHECK_OPENROAD := openroad -exit -no_init -threads 3
 
 .PHONY: ci bench mutants early signoff signoff-run signoff-record checks check-floorplan check-scan check-spares check-slvt check-x-reset \
-	check-scan-shift check-port-clocks check-cases checks-a1 signoff-run-a1 signoff-record-a1 check-a1-metal check-a1-metal-bad prove prove-bad prove-reach
+	check-scan-shift check-port-clocks check-cases checks-a1 signoff-run-a1 signoff-record-a1 check-a1-metal check-a1-metal-bad a1-metal-trial prove prove-bad prove-reach
 
 # Test command of the README
 ci:
@@ -99,6 +99,14 @@ check-a1-metal-bad: final
 		echo "CHECK a1_metal_bad FAIL: the check did not report the join (exit $$status)"; \
 		exit 1; \
 	fi
+
+# Pad fit trial on a copy of A0's final database
+# A0's scripts stay as they were frozen for A1, so the fit is tried on a copy, and the A1 metal check
+# then judges the copy.
+a1-metal-trial: final
+	mkdir -p build/a1check
+	env TRIAL_SOURCE_DB=$(A1_CHECK_DB) TRIAL_DB=build/a1check/pad_trial.odb $(CHECK_OPENROAD) scripts/trial_pad_fit.tcl
+	env CHECK_DB=build/a1check/pad_trial.odb $(CHECK_OPENROAD) scripts/check_a1_metal.tcl
 
 check-x-reset:
 	scripts/sim_x_reset.sh

@@ -297,9 +297,25 @@ All 145 pads have such a place on their own track, and 127 were moved, which
 leaves 18 (10 with a 50 nm margin along the track); the others are blocked
 by a neighbour's wire on the same track. The sign-off DRC of that copy passed,
 but the deck ran on 72 of the die's 360 windows only, so the moves are not
-shown clean everywhere. Revision A1 uses the same move on the pads of the
-nets that it changes (``eco/README.rst``), and the GDS XOR below is the check
-that A1 left M1 alone.
+shown clean everywhere.
+
+A third attempt, ``make a1-metal-trial`` (``scripts/trial_pad_fit.tcl``),
+makes the same move on a copy of ``final.odb`` (``build/a1check/pad_trial.odb``)
+but holds each place to the LEF's own distances instead of the wide margins:
+32 nm between M2 line ends on one track (``ENDTOEND 0.031``), 18 nm across
+tracks, 20 nm between convex corners on the next track and 30 nm from V1 to
+V1. On run r09's A0 it moved 140 pads and left 5 (3 spare inputs, 2 tie
+outputs), and the check then failed on those 5. At each of them the place
+inside the pin lies within 32 nm of another net's M2 line end on the same
+track (26 nm at the three that were measured), so only a new route of that
+net would free it. The sign-off command's routing check passed on the
+copy (238 s); its DRC was not run on it.
+
+A0's scripts stay as they were when A1 was cut from A0, so that ``make``
+rebuilds the database that A1 starts from, and neither move is part of A0's
+flow. A0 therefore keeps its 145 pads. Revision A1 uses the same move on the
+pads of the nets that it changes (``eco/README.rst``), and the GDS XOR below
+is the check that A1 left M1 alone.
 
 ``make check-a1-metal-bad`` shows the check failing on a join. It writes
 ``build/a1check/bad_a1_metal.odb`` from the same database with
