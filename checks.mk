@@ -31,9 +31,10 @@ signoff: gds timing_final clocks_final reserve picture_final a1 xor handoff
 	$(MAKE) --no-print-directory checks-a1 || status=1; \
 	exit $$status
 
-# RELEASE=1 applies the release bars and writes the figures to runs/signoff.csv, so that one clean
-# `make signoff RELEASE=1` is the release run of both revisions.
-SIGNOFF_FLAGS := $(if $(filter 1,$(RELEASE)),--release --record,)
+# RELEASE=1 applies the release bars, so that one clean `make signoff RELEASE=1` is the release run of
+# both revisions. The command compares a release's figures with runs/signoff.csv and refuses to write
+# that record in the same run, so the record comes first (signoff-record, signoff-record-a1).
+SIGNOFF_FLAGS := $(if $(filter 1,$(RELEASE)),--release,)
 
 signoff-run:
 	$(SIGNOFF) -j 8 $(SIGNOFF_FLAGS)
