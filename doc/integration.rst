@@ -64,8 +64,9 @@ core_clk   shift  10 ns          100 MHz    40 / 8 ps
 fabric_clk shift  10 ns          100 MHz    80 / 8 ps
 ========== ====== ============== ========== ===================== ==============
 
-At sign-off the clock latency was 266.8 ps and the skew 68.5 ps at SS, and
-the clock slew was 31.2 ps. The Liberty views carry the latency in their
+At sign-off the mean clock latency was 266.8 ps at SS and 172.1 ps at FF.
+The skew between register clock pins was 65.8 ps at SS and 68.5 ps at FF,
+and the clock slew was 31.2 ps. The Liberty views carry the latency in their
 arcs, so you must not add it again at the top level.
 
 Both resets are active low and asynchronous, and each is synchronized by two

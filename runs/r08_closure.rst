@@ -95,11 +95,12 @@ Hold buffers after the tree         6,720                 720
 Hold buffers, final                 9,058 of 35,436 cells 1,064 of 27,359 cells
 Hold slack, FF, extracted           +0.03 ps              +6.9 ps (SS +11.3)
 Clock latency, SS (sign-off)        318.3 ps              266.8 ps
-Clock skew, SS (sign-off)           57.2 ps               68.5 ps
+Clock skew (sign-off, worst corner) 57.2 ps (SS)          68.5 ps (FF; SS 65.8)
 Setup slack, SS                     +154.6 ps             +107.7 ps
 =================================== ===================== =====================
 
-The latency fell by 52 ps but sign-off's skew figure rose by 11 ps, and
+The latency fell by 52 ps but sign-off's skew figure rose by 11 ps (8.6 ps
+at SS, as run r10's record shows by corner), and
 setup lost 47 ps: the worst path now runs from the bank 1 SRAM read to
 ``u_bank1/result_data_q[69]`` (24 levels), and its slack rests on the SRAM's
 typical-only view, so it is an estimate. Both are left as they are.

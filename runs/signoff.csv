@@ -27,11 +27,11 @@ genkwa_itp-a1,core_area_um2,32517.4
 genkwa_itp-a1,die_area_um2,34137.3
 genkwa_itp-a1,excepted_endpoints,172
 genkwa_itp-a1,exceptions,10
-genkwa_itp-a1,hold_slack_ns,0.006886
+genkwa_itp-a1,hold_slack_ns,0.006898
 genkwa_itp-a1,max_delays_ns,1.25
 genkwa_itp-a1,period_ns,1.25
 genkwa_itp-a1,power_mw,57.8653
-genkwa_itp-a1,setup_slack_ns,0.107682
+genkwa_itp-a1,setup_slack_ns,0.107656
 genkwa_itp-a1,synth_cells,20690
 genkwa_itp-a1,timed_endpoints,28858
-genkwa_itp-a1,wire_length_um,421386
+genkwa_itp-a1,wire_length_um,421387
