@@ -119,3 +119,13 @@ A dash means that the stage was not reached.
      - 0
      - 4,693.2 (no cell added)
      - ``r09_revision_a1.rst``
+   * - r10
+     - fdeec77 (build), 4900995 (sign-off)
+     - both revisions from one clean checkout, release 1.0
+     - +107.7 (A0 and A1, SS)
+     - 0
+     - +6.9
+     - 0
+     - 0
+     - 4,693.2 (A1 adds no cell)
+     - ``r10_release.rst``
