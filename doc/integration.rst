@@ -6,8 +6,10 @@ eight ``fakeram_256x128`` SRAMs stand in a row along the north edge, the logic
 lies in a strip below them, and every signal pin sits on the die edge. This
 guide gives what you need to place the block in a chip, connect its supplies
 and time it. The figures come from run r08b (commit ``b14665e``) unless
-another run is named, and the closing run from a clean checkout of
-``ad8b178`` repeated them exactly. Outline, pin and supply figures were read
+another run is named. The closing run from a clean checkout of ``ad8b178``
+and the release run r10 (release 1.0, built at ``fdeec77``, signed off at
+``4900995``) repeated them exactly, and the views of release 1.0 are those
+that ``make handoff`` writes at that commit. Outline, pin and supply figures were read
 from the A0 database itself.
 
 Outline and pins
