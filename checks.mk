@@ -21,11 +21,15 @@ mutants:
 	$(SIGNOFF) --only coverage,mutants -j 4 --out build/signoff/mutants
 
 # Whole sign-off of both revisions: rebuild A0 to GDS, apply the A1 change, run the command and the own checks
-# The own checks run even when the command fails, and make fails if any did.
+# The own checks run even when the command fails, and make fails if any did. The two command runs go
+# side by side, each with its log in build/, which is printed when both have ended.
 signoff: gds timing_final clocks_final reserve picture_final a1 xor handoff
 	@status=0; \
-	$(MAKE) --no-print-directory signoff-run || status=1; \
-	$(MAKE) --no-print-directory signoff-run-a1 || status=1; \
+	$(MAKE) --no-print-directory signoff-run > build/signoff_a0.log 2>&1 & a0=$$!; \
+	$(MAKE) --no-print-directory signoff-run-a1 > build/signoff_a1.log 2>&1 & a1=$$!; \
+	wait $$a0 || status=1; \
+	wait $$a1 || status=1; \
+	cat build/signoff_a0.log build/signoff_a1.log; \
 	$(MAKE) --no-print-directory checks CHECK_DB=$(BUILD)/final.odb || status=1; \
 	$(MAKE) --no-print-directory check-port-clocks CTS_DB=$(BUILD)/final.odb || status=1; \
 	$(MAKE) --no-print-directory checks-a1 || status=1; \
