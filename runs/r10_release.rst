@@ -153,6 +153,22 @@ hold path at every corner is ``u_events/counter_q[95]`` to
 ``counter_snapshot_q[95]``. The DRC deck ran on 72 of the die's 360 windows,
 as the command samples them; the rest of the die was not checked by it.
 
+Run r11: the one command
+------------------------
+
+Commit ``ee938af`` runs the command's two revisions side by side inside
+``make signoff``. From a clean clone at that commit, one ``make signoff
+RELEASE=1`` (started 00:23, eight threads) rebuilt both revisions with
+``final.def`` byte for byte as in run r10, and its release runs, reading the
+record of run r10, gave::
+
+    SIGNOFF PASS genkwa_itp: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS genkwa_itp-a1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The own checks of that run come after the command runs and had not ended
+when this record was written; on the same databases in run r10 they gave
+the results above (the A1 metal check failing on A0's 145 pads).
+
 Open
 ----
 
@@ -163,6 +179,6 @@ Open
   since A0 is frozen for A1.
 - A1's pad moves are checked by the sign-off routing check and the sampled
   DRC windows, and by no rule check of their own.
-- ``make signoff RELEASE=1`` as one command ended with exit status 2 in this
-  run, because of the refused flag; the command runs above were made by
-  their own make targets on its build.
+- ``make signoff RELEASE=1`` as one command ended with exit status 2 in run
+  r10, because of the refused flag; its command runs were made by their own
+  make targets on its build. Run r11 repeats the whole as one command.
