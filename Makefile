@@ -5,19 +5,43 @@ FLOW_HOME ?= /opt/orfs/flow
 PYTHON_EXE ?= python3
 export FLOW_HOME
 
+# Speed grade: empty for the 800 MHz block (A0, and A1 on it), 900 for the 900 MHz grade of A0.
+# A grade has its own build folder, layout SDC and synthesis clock; the scripts are the same, and
+# each script change for a grade is kept behind GRADE in the stage's environment.
+GRADE ?=
+ifeq ($(GRADE),)
 BUILD := build/flow
 ORFS_WORK := build/orfs
+GRADE_SDC :=
+GRADE_SYNTH :=
+GRADE_ENV :=
+export BUILD_DIR := $(BUILD)
+export MODE_SDC_DIR := flow/constraints
+else ifeq ($(GRADE),900)
+BUILD := build/g900/flow
+ORFS_WORK := build/g900/orfs
+GRADE_SDC := $(sort $(wildcard grade/900/*.sdc))
+GRADE_SYNTH := ABC_CLOCK_PERIOD_IN_PS=1111 SDC_FILE=$(CURDIR)/grade/900/genkwa_itp_flow.sdc
+GRADE_ENV := GRADE=900 FLOW_SDC=grade/900/genkwa_itp_flow.sdc MODE_SDC_DIR=grade/900
+export MODE_SDC_DIR := grade/900
+export BUILD_DIR := $(BUILD)
+else
+$(error GRADE is empty or 900, not $(GRADE))
+endif
 ORFS_RESULTS := $(ORFS_WORK)/results/asap7/genkwa_itp/base
 ORFS_REPORTS := $(ORFS_WORK)/reports/asap7/genkwa_itp/base
 RUN := flow/scripts/run_stage.sh
-OPENROAD := env BUILD_DIR=$(BUILD) NUM_CORES=$(NUM_CORES) openroad -exit -no_init -threads $(NUM_CORES)
+
+# A detailed route takes about 20 GB, so the routes of builds made side by side take turns.
+ROUTE_LOCK := flock build/route.lock
+OPENROAD := env BUILD_DIR=$(BUILD) NUM_CORES=$(NUM_CORES) $(GRADE_ENV) openroad -exit -no_init -threads $(NUM_CORES)
 
 # The platform sets its own list and would drop an addition made in flow/config.mk.
 DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
 RTL := $(sort $(wildcard rtl/*.v))
 SDC := $(sort $(wildcard flow/constraints/*.sdc))
-COMMON := flow/scripts/common.tcl flow/scripts/libraries.tcl $(SDC)
+COMMON := flow/scripts/common.tcl flow/scripts/libraries.tcl $(SDC) $(GRADE_SDC)
 
 .PHONY: flow synth floorplan taps pdn scan gplace spares stitch place timing picture congestion ir do-synth \
 	cts grt route spef_route eco eco-route-trial final gds spef timing_final clocks_final picture_final reserve \
@@ -27,13 +51,13 @@ flow: place timing congestion ir picture timing_final clocks_final picture_final
 
 # Synthesis
 synth:
-	@$(RUN) synth $(BUILD)/1_synth.v $(RTL) flow/config.mk $(SDC) -- \
-		$(MAKE) --no-print-directory do-synth NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE_CELLS)"
+	@$(RUN) synth $(BUILD)/1_synth.v $(RTL) flow/config.mk $(SDC) $(GRADE_SDC) -- \
+		$(MAKE) --no-print-directory do-synth NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE_CELLS)" $(if $(GRADE),GRADE=$(GRADE))
 
 do-synth:
 	rm -rf $(ORFS_WORK)
 	$(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(ORFS_WORK) \
-		NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE_CELLS)" synth
+		NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE_CELLS)" $(GRADE_SYNTH) synth
 	mkdir -p $(BUILD)/reports
 	cp $(ORFS_RESULTS)/1_2_yosys.v $(BUILD)/1_synth.v
 	cp $(ORFS_REPORTS)/synth_stat.txt $(BUILD)/reports/1_synth_stat.txt
@@ -109,7 +133,7 @@ grt: cts
 
 route: grt
 	@$(RUN) route $(BUILD)/12_route.odb $(BUILD)/11_grt.odb flow/scripts/route.tcl $(COMMON) -- \
-		$(OPENROAD) flow/scripts/route.tcl
+		$(ROUTE_LOCK) $(OPENROAD) flow/scripts/route.tcl
 	@grep -E "^route:" $(BUILD)/logs/route.log
 
 spef_route: route
@@ -204,7 +228,7 @@ do-a1-synth: a1-source
 # Reconnect the spares on a copy of A0's final database and route the changed nets
 a1-eco: final
 	@BUILD_DIR=$(A1) $(RUN) a1_eco $(A1)/final.odb $(BUILD)/final.odb $(A1_ECO) $(COMMON) -- \
-		env A0_DB=$(BUILD)/final.odb $(A1_OPENROAD) eco/a1_eco.tcl
+		env A0_DB=$(BUILD)/final.odb $(ROUTE_LOCK) $(A1_OPENROAD) eco/a1_eco.tcl
 	@grep -E "^a1: ([0-9]+ (nets|violations)|detailed|wrote|joined)" $(A1)/logs/a1_eco.log
 
 a1-gds: a1-eco

@@ -1,6 +1,8 @@
 # Genkwa-ITP tests and checks
 
-SIGNOFF := signoff run signoff/genkwa_itp.toml
+SIGNOFF_CONFIG := signoff/genkwa_itp$(if $(GRADE),_$(GRADE)).toml
+SIGNOFF_TAG := $(if $(GRADE),-$(GRADE))
+SIGNOFF := signoff run $(SIGNOFF_CONFIG)
 SIGNOFF_A1 := signoff run signoff/genkwa_itp_a1.toml
 CHECK_DB ?= $(BUILD)/9_place.odb
 CHECK_OPENROAD := openroad -exit -no_init -threads 3
@@ -15,24 +17,52 @@ ci:
 
 # Sign-off checks on the sources
 bench:
-	$(SIGNOFF) --only lock,design,bench -j 4 --out build/signoff/bench
+	$(SIGNOFF) --only lock,design,bench -j 4 --out build/signoff/bench$(SIGNOFF_TAG)
 
 mutants:
-	$(SIGNOFF) --only coverage,mutants -j 4 --out build/signoff/mutants
+	$(SIGNOFF) --only coverage,mutants -j 4 --out build/signoff/mutants$(SIGNOFF_TAG)
 
 # Whole sign-off of both revisions: rebuild A0 to GDS, apply the A1 change, run the command and the own checks
 # The own checks run even when the command fails, and make fails if any did. The two command runs go
 # side by side, each with its log in build/, which is printed when both have ended.
-signoff: gds timing_final clocks_final reserve picture_final a1 xor handoff
+signoff: release-builds
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-run > build/signoff_a0.log 2>&1 & a0=$$!; \
 	$(MAKE) --no-print-directory signoff-run-a1 > build/signoff_a1.log 2>&1 & a1=$$!; \
+	$(MAKE) --no-print-directory signoff-run GRADE=900 > build/signoff_900.log 2>&1 & g900=$$!; \
 	wait $$a0 || status=1; \
 	wait $$a1 || status=1; \
-	cat build/signoff_a0.log build/signoff_a1.log; \
-	$(MAKE) --no-print-directory checks CHECK_DB=$(BUILD)/final.odb || status=1; \
-	$(MAKE) --no-print-directory check-port-clocks CTS_DB=$(BUILD)/final.odb || status=1; \
+	wait $$g900 || status=1; \
+	cat build/signoff_a0.log build/signoff_a1.log build/signoff_900.log; \
+	$(MAKE) --no-print-directory checks CHECK_DB=build/flow/final.odb || status=1; \
+	$(MAKE) --no-print-directory check-port-clocks CTS_DB=build/flow/final.odb || status=1; \
 	$(MAKE) --no-print-directory checks-a1 || status=1; \
+	$(MAKE) --no-print-directory checks-grade GRADE=900 CHECK_DB=build/g900/flow/final.odb || status=1; \
+	exit $$status
+
+# Builds of a release: A0 with A1, and the 900 MHz grade, side by side in their own build folders
+# Their detailed routes take turns (ROUTE_LOCK). Each build's output goes to its log in build/, printed at the end.
+.PHONY: release-builds block-builds grade-builds checks-grade
+release-builds:
+	@mkdir -p build; status=0; \
+	$(MAKE) --no-print-directory block-builds GRADE= > build/build_block.log 2>&1 & block=$$!; \
+	$(MAKE) --no-print-directory grade-builds GRADE=900 > build/build_900.log 2>&1 & grade=$$!; \
+	wait $$block || status=1; \
+	wait $$grade || status=1; \
+	cat build/build_block.log build/build_900.log; \
+	exit $$status
+
+block-builds: gds timing_final clocks_final reserve picture_final a1 xor handoff
+
+grade-builds: gds timing_final clocks_final picture_final handoff-grade
+
+# Own checks of a speed grade's final database
+checks-grade:
+	@status=0; \
+	for check in check-floorplan check-scan check-spares check-slvt check-scan-shift check-clock-tree; do \
+		$(MAKE) --no-print-directory $$check CHECK_DB=$(CHECK_DB) || status=1; \
+	done; \
+	$(MAKE) --no-print-directory check-port-clocks CTS_DB=$(CHECK_DB) || status=1; \
 	exit $$status
 
 # RELEASE=1 applies the release bars, so that one clean `make signoff RELEASE=1` is the release run of
@@ -66,13 +96,19 @@ checks-a1:
 
 # Constraints and taps on the placed database
 early: place
-	$(SIGNOFF) --early $(BUILD)/9_place.odb -j 4 --out build/signoff/early
+	$(SIGNOFF) --early $(BUILD)/9_place.odb -j 4 --out build/signoff/early$(SIGNOFF_TAG)
 
 # Own checks
 checks: check-floorplan check-scan check-spares check-slvt check-x-reset check-scan-shift check-a1-metal
 
-check-floorplan: place
-	env CHECK_DB=$(CHECK_DB) $(CHECK_OPENROAD) scripts/check_floorplan.tcl
+# A grade's pins and macros are compared with the 800 MHz block's placed database
+check-floorplan: place $(if $(GRADE),reference-place)
+	env CHECK_DB=$(CHECK_DB) CHECK_PLACED_DB=$(BUILD)/9_place.odb $(if $(GRADE),CHECK_REFERENCE_DB=build/flow/9_place.odb) \
+		$(CHECK_OPENROAD) scripts/check_floorplan.tcl
+
+.PHONY: reference-place
+reference-place:
+	$(MAKE) --no-print-directory place GRADE=
 
 check-scan: place
 	env CHECK_DB=$(CHECK_DB) $(CHECK_OPENROAD) scripts/check_scan.tcl

@@ -5,7 +5,7 @@ HANDOFF := build/handoff
 HANDOFF_CORES := 4
 HANDOFF_OPENROAD := openroad -exit -no_init -threads $(HANDOFF_CORES)
 HANDOFF_SOURCES := flow/scripts/handoff.tcl flow/scripts/common.tcl flow/scripts/libraries.tcl \
-	$(sort $(wildcard flow/constraints/*.sdc))
+	$(sort $(wildcard flow/constraints/*.sdc grade/*/*.sdc))
 HANDOFF_VIEWS := genkwa_itp_ss.lib genkwa_itp_ff.lib genkwa_itp_func.sdc genkwa_itp_shift.sdc genkwa_itp.lef \
 	genkwa_itp.v genkwa_itp.spef genkwa_itp.gds genkwa_itp.odb
 A0_BUILD ?= build/flow
@@ -13,7 +13,7 @@ A1_BUILD ?= build/a1
 XOR ?= build/xor
 ECO_FILES = $(sort $(wildcard eco/*.tcl eco/*.patch))
 
-.PHONY: handoff handoff-a0 handoff-a1
+.PHONY: handoff handoff-a0 handoff-a1 handoff-grade
 
 # Check that A1 is built
 # A1 is made elsewhere into build/a1, so its absence stops the target before anything runs.
@@ -80,3 +80,9 @@ handoff-a0:
 
 handoff-a1:
 	$(handoff_a1)
+
+# Views of a speed grade, made with GRADE set so that its mode SDCs are read
+handoff-grade:
+	$(if $(GRADE),,$(error handoff-grade needs GRADE))
+	$(call handoff_views,$(BUILD),g$(GRADE))
+	$(call handoff_complete,g$(GRADE),$(HANDOFF_VIEWS))

@@ -159,3 +159,77 @@ Second review
        r08, but 145 of 3,513 V1 pads on those pins reach past the pin. It
        stays open (*Genkwa-ITP project checks*, section *A1 metal*).
      - routed A0 database check
+
+900 MHz grade review
+--------------------
+
+The plan of the 900 MHz grade was broken against the release 1.0 layout of
+run r10, timed at 1.111 ns (*Genkwa-ITP floorplan*, *900 MHz speed grade*).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The plan had no pass mark at placement. The r10 layout keeps +92.2 ps
+       on the bank read at placement at 1.111 ns and ends at -31.3 ps after
+       routing, because that class lost 123.4 ps between the two. The block's
+       own figures (+179.3 ps placed, +107.7 ps routed, 71.6 ps apart) come
+       from two different paths and understate that loss.
+     - high
+     - A placement of the grade passes only when every path class keeps at
+       least the slack that it lost between placement and routing in run r10,
+       class by class as the floorplan's table lists it.
+     - placement timing of the grade (``make timing GRADE=900``), read class
+       by class
+   * - G2
+     - The budgets named only the SRAM read side. The address path from
+       ``read_select_q`` through the bank arbitration up the pin channel to
+       ``addr_in`` keeps +40.4 ps at placement at 1.111 ns, lost 56.7 ps to
+       routing and ends at -16.4 ps.
+     - high
+     - The SRAM input side (address, enables, write data) has rows of its own
+       in the class table, each with its own placement mark.
+     - placement and routed timing of the grade (``make timing GRADE=900``,
+       ``make timing_final GRADE=900``)
+   * - G3
+     - The bank read and the SRAM address meet at the same SRAM clock pin, so
+       moving the SRAM clock only trades one against the other (-31.3 and
+       -16.4 ps). A later clock at ``result_data_q`` or an earlier one at
+       ``read_select_q`` would read as skew against the 40 ps aim of the clock
+       tree check and take hold slack unseen.
+     - medium
+     - Groups given useful skew on purpose are listed with their offset,
+       reason and hold cost, and are left out of the skew figure. Every other
+       register and SRAM clock pin counts.
+     - ``check-clock-tree`` with its offset group list, hold at FF in
+       sign-off of ``genkwa_itp-900``
+   * - G4
+     - The macro has only a typical view, timed at SS with a 10% derate
+       (239.8 ps clock-to-output, 50 ps setup), while the cells of the bank
+       read take 1.49 times their TT delay at SS. Scaled like the logic by 1.3
+       to 1.5, the macro would cost the bank read 44 to 87 ps more and the
+       SRAM address 15 to 25 ps more.
+     - medium
+     - Every figure of a class that starts or ends at an SRAM is marked as an
+       estimate, and the floorplan gives these losses beside it, so that a
+       pass at SS is not read as margin against the macro's slow corner.
+     - setup at SS in sign-off of ``genkwa_itp-900``, SRAM paths marked as
+       estimates
+   * - G5
+     - The 800 MHz layout constraints time scan_en and scan_mode at the
+       functional clock with a 500 ps budget. At 1.111 ns that budget would
+       have repair spend SLVT cells and area on the 6,548 scan-enable pins
+       (run r08) for a signal that switches only in shift mode, at 10 ns.
+     - medium
+     - The grade's layout constraints give both controls their shift timing,
+       a 4 ns budget and a nine-cycle setup multicycle (9.999 ns) to the
+       core_clk registers with hold at the same edge. Paths to fabric_clk
+       registers keep the crossing bound.
+     - shift mode of ``genkwa_itp-900`` (setup and hold at 10 ns, every
+       corner), ``check-slvt``

@@ -675,6 +675,127 @@ until the marking was moved after it. The grid's own connectivity
 (``check_power_grid``) is checked on the shapes before legalization and with
 the cells after it.
 
+900 MHz speed grade
+-------------------
+
+The 900 MHz grade (*Genkwa-ITP specification*, *Clocks and speed grades*)
+keeps the outline, the pins and the macro row, so every path keeps its length
+and its wires while the core cycle is 138.9 ps shorter. The port budgets keep
+their values in ns, so the port paths lose the same 138.9 ps. The lookup
+latency is already at its locked maximum of six cycles, so no path class can
+be given a register stage, and each must fit by placement, sizing, buffering
+and clocking alone. The grade's layout constraints
+(``grade/900/genkwa_itp_flow.sdc``) give scan_en and scan_mode their shift
+timing, a 4 ns budget and nine core cycles to the core_clk registers with hold
+at the same edge, so that repair spends no SLVT cells or area on the 6,548
+scan-enable pins at 1.111 ns.
+
+The figures below come from an OpenSTA session outside the flow on run r10's
+databases at SS: the placed block (``9_place.odb``, estimated wires and ideal
+clocks, as ``make timing`` reads it) and the routed block (``final.odb`` and
+``final.spef``, propagated clocks). The first two slack columns use the
+800 MHz functional constraints and the last one the grade's, so the last
+column is the release 1.0 layout timed at 1.111 ns, not a build of the grade.
+No build of the grade was timed for this section. Each slack is the worst of
+its class at that stage, and the path column names the routed one. Classes
+that start or end at an SRAM rest on its typical-only view and are estimates.
+
+================================== ========================================== ======== ======== ======= =========
+Path class (run r10, SS)           Worst routed path                          Placed   Routed   Lost    Routed,
+                                                                              1.25 ns  1.25 ns          1.111 ns
+================================== ========================================== ======== ======== ======= =========
+Bank read, SRAM through tag        bank 1 way 0 A ``rd_out[63]`` to           +231.1   +107.7   123.4   -31.3
+compare and way select to          ``u_bank1/result_data_q[69]``
+``result_data_q`` (estimate)
+Update read, SRAM to the tag and   bank 0 way 1 B to                          +598.3   +511.8   86.5    +372.8
+target compares (estimate)         ``u_bank0/compute_target_equal_q[7]``
+Top-two pick, ``result_data_q`` to ``u_lookup_port1/resp_first_target_q[38]`` +437.0   +356.1   80.9    +217.2
+the response registers
+SRAM address (estimate)            ``u_resolve_queue0/read_select_q[4]`` to   +179.3   +122.6   56.7    -16.4
+                                   bank 0 way 0 A ``addr_in[5]``
+SRAM enable (estimate)             ``u_lookup_port0/read_pointer_q`` to       +211.0   +170.7   40.3    +31.7
+                                   bank 0 way 0 B ``ce_in``
+SRAM write data (estimate)         ``u_bank0/init_done_q`` to ``wd_in[70]``   +328.3   +329.1   -0.8    +190.1
+Same-set forwarding                ``u_bank0/compute_forward_q[0]`` to        +374.0   +253.2   120.8   +114.2
+                                   ``u_bank0/write_data_q[195]``
+Fill bus, input half               ``fill_in_valid`` to the fill stage's      +472.0   +243.6   228.4   +104.6
+                                   clock gate enable
+Fill bus, output half              ``u_fill_stage/data_q[119]`` to            +527.7   +475.0   52.7    +336.0
+                                   ``fill_out_data[119]``
+Lookup inputs                      ``lookup1_history[19]`` to                 +525.0   +207.3   317.7   +68.3
+                                   ``u_lookup_port1/entry1_key_q[19]``
+Lookup outputs                     core reset synchronizer to                 +353.8   +424.1   -70.3   +285.1
+                                   ``lookup1_ready``
+Resolution inputs                  ``resolve1_valid`` to the queue's input    +381.9   +192.4   189.5   +53.4
+                                   clock gate enable
+================================== ========================================== ======== ======== ======= =========
+
+Slacks are in ps. The lost column is the slack that the class lost between
+placement and routing. It differs from class to class, and the block's own
+figures (+179.3 ps placed, +107.7 ps routed) come from two different paths.
+The write registers reach ``wd_in`` with +583.2 ps routed at 1.25 ns, and the
+fill inputs reach the fill stage's data registers with +359.9 ps.
+
+The bank read is the hardest class, and its cycle divides as follows on the
+worst path of run r10.
+
+=================================================== ========== ==========
+Bank read, run r10 (estimate)                       1.25 ns    1.111 ns
+=================================================== ========== ==========
+Cycle                                               1,250.0 ps 1,111.0 ps
+Setup uncertainty                                   40.0 ps    40.0 ps
+SRAM clock-to-output (218 ps typical, 10% derate)   239.8 ps   239.8 ps
+Left for skew, wire, logic and setup                970.2 ps   831.2 ps
+SRAM clock later than the capture register's clock  32.0 ps    32.0 ps
+Cells, 12 stages (5 gates, 7 buffers)               691.8 ps   691.8 ps
+Wire                                                92.7 ps    92.7 ps
+Register setup                                      46.1 ps    46.1 ps
+Slack                                               +107.7 ps  -31.3 ps
+=================================================== ========== ==========
+
+The path needs 862.6 ps where 831.2 ps are left at 1.111 ns. The 24 levels
+that the timing report gives for it include the 12 clock tree buffers ahead
+of the SRAM clock pin, and the data path itself has 12 cells. The seven
+buffers carry the way select to the 200 result bits and take 386 ps.
+
+The macro row makes the SRAM classes the hardest. The macro's pins are all on
+one side edge on M4: the read outputs in its south 37 um, the write data
+above them, and the address, enables and clock at its north end, 78 to 84 um
+up. The read outputs are therefore close to the logic strip and the bank read
+has little wire, but its clock-to-output is a fixed 22% of the 1.111 ns cycle
+that no repair shortens. The address and enables climb the pin channel to the
+north end. On the worst address path a ``BUFx2`` at the foot of the row drives
+20.9 fF up the channel to a ``BUFx6f`` at the pins, which takes 53.6 ps of
+wire, and 23.6 ps more reach the pins of the four macros. The SRAM clock pin
+is at the north end too, and the macro's clock buffer there is fed through
+30.8 ps of wire up the channel. On the worst read path of run r10 the SRAM's
+clock arrives 32.0 ps after that of the capture register, whose gated group
+lies early. A later SRAM clock costs the bank read and helps the address, and
+because both classes meet at the same clock pin, moving the SRAM clock only
+trades one against the other. At 1.111 ns they are short by 31.3 and 16.4 ps,
+47.7 ps together, so the room must come from their far ends (a later clock at
+``result_data_q`` or an earlier one at ``read_select_q``) or from their logic. The outline and the macro row are frozen, so neither the
+channel length nor the pin positions can change.
+
+The input ports lose most between placement and routing, because placement
+times them with ideal clocks and before hold repair. The lookup inputs carry
+three ``HB4xp67`` hold buffers (337.2 ps of their 465.8 ps of cells), which
+hold repair at FF adds because the port minimum is 0 ps. The fill input half
+and the resolution inputs end at clock gate enables, whose clock arrives 124
+to 127 ps ahead of the register clock that the budgets count from, and the
+gate's setup is about 70 ps.
+
+The macro has only a typical view, timed at SS with a 10% derate on its
+delays (218 to 239.8 ps clock-to-output) and its setup of 50 ps unchanged.
+The standard cells of the bank read take 691.8 ps at SS against 463.4 ps at
+TT (1.49 times) in the same session, the clock buffers ahead of the SRAM 1.27
+times, and the read path has +107.7 ps at SS against +349.1 ps at TT. If the
+macro's clock-to-output and setup scaled from typical by 1.3 to 1.5 like the
+logic, they would be 283 to 327 ps and 65 to 75 ps. As an estimate, the bank
+read would then lose 44 to 87 ps more and the SRAM address 15 to 25 ps more,
+which would put the release 1.0 layout at -75 to -118 ps and -31 to -41 ps at
+1.111 ns.
+
 Open items
 ----------
 

@@ -220,6 +220,39 @@ toggle into its reference register, so no event is taken. A fabric command
 that is pending when the core resets is discarded and shown by its aborted
 bit.
 
+Clocks and speed grades
+-----------------------
+
+Release 1.0 is signed off at 800 MHz. A 900 MHz speed grade of A0 is built
+from the same frozen RTL, with the same function, pins and macro row, and the
+same outline (die 232.416 x 146.88 um, core 228.096 x 142.56 um). Only the core
+clock and the figures that follow from it change. The grade's sign-off
+configuration is ``genkwa_itp-900``, and the flow's make targets build it in
+``build/g900/flow`` when given ``GRADE=900``.
+
+=================================== ====================== ======================
+Item                                800 MHz (release 1.0)  900 MHz grade
+=================================== ====================== ======================
+core_clk, func mode                 1.25 ns                1.111 ns
+fabric_clk, func mode, asynchronous 2.5 ns                 2.5 ns
+Both clocks, shift mode             10 ns                  10 ns
+Setup corner                        SS, 0.63 V, 100 C,     the same
+                                    5% OCV
+Setup uncertainty, core / fabric    40 / 80 ps             the same
+Hold uncertainty                    8 ps                   the same
+Crossing and reset pin bound        1.25 ns                1.111 ns
+Power of each SRAM (assumed)        4 mW                   4.5 mW
+Static IR drop                      at most 3% per rail    the same
+Signal layers                       M1 to M7               the same
+Lookup latency, no conflict         at most 6 cycles       the same
+=================================== ====================== ======================
+
+The port budgets keep their values in ns (*Genkwa-ITP integration guide*,
+*Port budgets*), so each takes a larger share of the shorter cycle. The SRAM
+power is the 800 MHz assumption scaled with the clock. The lookup latency is
+already at its maximum of six cycles, so the grade has the pipeline of
+*Pipeline* above and no added stage.
+
 Next revision
 -------------
 

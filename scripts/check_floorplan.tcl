@@ -241,6 +241,62 @@ run_check floorplan {
     }
     puts "pins: [llength [$block getBTerms]] ports, $sides"
 
+    # Compare pins and macros with a reference block
+    # A speed grade keeps the 800 MHz block's pin placement and macro row, so each port's pin shapes and
+    # each macro's place and orientation must equal those of the reference database.
+    if {[info exists ::env(CHECK_REFERENCE_DB)] && $::env(CHECK_REFERENCE_DB) ne ""} {
+        if {![file isfile $::env(CHECK_REFERENCE_DB)]} {
+            error "reference database $::env(CHECK_REFERENCE_DB) is missing"
+        }
+        set reference_db [odb::dbDatabase_create]
+        odb::read_db $reference_db $::env(CHECK_REFERENCE_DB)
+        set reference [[$reference_db getChip] getBlock]
+        proc pin_shapes {bterm} {
+            set shapes {}
+            foreach bpin [$bterm getBPins] {
+                foreach box [$bpin getBoxes] {
+                    lappend shapes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+                }
+            }
+            return [lsort $shapes]
+        }
+        set compared 0
+        set moved_pins 0
+        foreach bterm [$reference getBTerms] {
+            set own [$block findBTerm [$bterm getName]]
+            if {$own eq "NULL"} {
+                fault "port [$bterm getName] of the reference is missing"
+                continue
+            }
+            incr compared
+            if {[pin_shapes $own] ne [pin_shapes $bterm]} {
+                if {[incr moved_pins] <= 5} {
+                    fault "port [$bterm getName] differs from the reference: [pin_shapes $own] against [pin_shapes $bterm]"
+                }
+            }
+        }
+        if {[llength [$block getBTerms]] != [llength [$reference getBTerms]]} {
+            fault "[llength [$block getBTerms]] ports against [llength [$reference getBTerms]] in the reference"
+        }
+        set moved_macros 0
+        foreach inst $macros {
+            set other [$reference findInst [$inst getName]]
+            if {$other eq "NULL" || [$other getOrient] ne [$inst getOrient] || [$other getLocation] ne [$inst getLocation]} {
+                incr moved_macros
+                fault "macro [$inst getName] is not placed as in the reference"
+            }
+        }
+        set own_die [$block getDieArea]
+        set reference_die [$reference getDieArea]
+        if {[list [$own_die xMin] [$own_die yMin] [$own_die xMax] [$own_die yMax]] ne \
+            [list [$reference_die xMin] [$reference_die yMin] [$reference_die xMax] [$reference_die yMax]]} {
+            fault "die area differs from the reference"
+        }
+        puts "reference: $compared ports compared with $::env(CHECK_REFERENCE_DB), $moved_pins differ,\
+            [llength $macros] macros, $moved_macros moved"
+        $reference_db destroy
+    }
+
     # Check routing layers in the flow settings
     set tech [ord::get_db_tech]
     set top_layer [$tech findLayer M7]

@@ -23,16 +23,32 @@ step() {
     fi
 }
 
+# place the 800 MHz block and the 900 MHz grade side by side, each in its own build folder
+both_placements() {
+    make --no-print-directory place timing > build/ci_place.log 2>&1 &
+    local block=$!
+    make --no-print-directory place timing GRADE=900 > build/ci_place_900.log 2>&1 &
+    local grade=$!
+    local status=0
+    wait $block || status=1
+    wait $grade || status=1
+    cat build/ci_place.log build/ci_place_900.log
+    return $status
+}
+
 # start mutants and coverage beside the flow, they share no files
 echo "ci: mutants and coverage start in the background"
 make --no-print-directory mutants > build/ci_mutants.log 2>&1 &
 mutants_pid=$!
 
 step bench make --no-print-directory bench
+step bench-900 make --no-print-directory bench GRADE=900
 step a1-bench make --no-print-directory a1-bench
 step a1-prove make --no-print-directory a1-prove
-step flow make --no-print-directory place timing
+step flow both_placements
 step early make --no-print-directory early
+step early-900 make --no-print-directory early GRADE=900
+step check-floorplan-900 make --no-print-directory check-floorplan GRADE=900
 step check-floorplan make --no-print-directory check-floorplan
 step check-scan make --no-print-directory check-scan
 step check-spares make --no-print-directory check-spares

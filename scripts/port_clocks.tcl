@@ -9,7 +9,7 @@ set block [open_database]
 
 # Constraints with the tree built
 set ::clock_tree_built 1
-read_sdc flow/constraints/genkwa_itp_func.sdc
+read_sdc [expr {[info exists ::env(MODE_SDC_DIR)] ? $::env(MODE_SDC_DIR) : "flow/constraints"}]/genkwa_itp_func.sdc
 
 # Parasitics from a SPEF of this corner when one is given, else estimated from the placement
 if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {

@@ -11,3 +11,12 @@ gds = "build/flow/final.gds"
 synth = "build/flow/1_synth.v"
 odb = "$odb"
 gds = "$gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["flow/constraints/genkwa_itp_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/constraints/genkwa_itp_shift.sdc"]

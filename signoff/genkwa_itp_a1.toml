@@ -34,3 +34,12 @@ max = 0
 [[goal]]
 figure = "cells_resized"
 max = 0
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["flow/constraints/genkwa_itp_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/constraints/genkwa_itp_shift.sdc"]

@@ -2,6 +2,7 @@
 
 set core_period 1250
 set fabric_period 2500
+set crossing_bound 1250
 source flow/constraints/genkwa_itp_clocks.sdc
 
 # Scan off

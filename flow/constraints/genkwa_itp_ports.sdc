@@ -35,10 +35,11 @@ set_output_delay {*}$fabric_outside -max 1100 $ahb_outputs
 set_output_delay {*}$fabric_outside -min 0 $ahb_outputs
 
 # Clock domain crossings
+# The crossing bound is one core period of the grade ($crossing_bound, set by the mode's SDC).
 # Core to fabric paths end in two-flop synchronizers or read the snapshot register only while it is held, so one core period bounds them.
-set_max_delay -ignore_clock_latency 1250 -from [get_clocks core_clk] -to [get_clocks fabric_clk]
+set_max_delay -ignore_clock_latency $crossing_bound -from [get_clocks core_clk] -to [get_clocks fabric_clk]
 # Fabric to core paths (enables, command toggles, reset state) end in two-flop synchronizers, so one core period bounds them.
-set_max_delay -ignore_clock_latency 1250 -from [get_clocks fabric_clk] -to [get_clocks core_clk]
+set_max_delay -ignore_clock_latency $crossing_bound -from [get_clocks fabric_clk] -to [get_clocks core_clk]
 # The clocks are asynchronous, so a core to fabric path has no hold relation.
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fabric_clk]
 # The clocks are asynchronous, so a fabric to core path has no hold relation.
@@ -48,6 +49,6 @@ set_false_path -hold -from [get_clocks fabric_clk] -to [get_clocks core_clk]
 set_input_delay 0 -clock core_clk [get_ports core_rst_n]
 set_input_delay 0 -clock fabric_clk [get_ports fabric_rst_n]
 # Both resets are asynchronous and reach only their own two-flop synchronizer, so they get the crossing bound.
-set_max_delay -ignore_clock_latency 1250 -from [get_ports {core_rst_n fabric_rst_n}]
+set_max_delay -ignore_clock_latency $crossing_bound -from [get_ports {core_rst_n fabric_rst_n}]
 # An asynchronous pin has no hold relation to either clock.
 set_false_path -hold -from [get_ports {core_rst_n fabric_rst_n}]

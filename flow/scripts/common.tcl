@@ -2,6 +2,8 @@
 
 set build_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/flow"}]
 set flow_sdc [expr {[info exists ::env(FLOW_SDC)] ? $::env(FLOW_SDC) : "flow/constraints/genkwa_itp_flow.sdc"}]
+# Folder of the sign-off modes' SDCs (genkwa_itp_func.sdc, genkwa_itp_shift.sdc) of the speed grade
+set mode_sdc_dir [expr {[info exists ::env(MODE_SDC_DIR)] ? $::env(MODE_SDC_DIR) : "flow/constraints"}]
 set_thread_count [expr {[info exists ::env(NUM_CORES)] ? $::env(NUM_CORES) : 6}]
 
 # Read the SDC and stop on any constraint that names nothing, because OpenSTA only warns.

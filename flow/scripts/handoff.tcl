@@ -53,7 +53,7 @@ if {$views eq "liberty"} {
     rename set_load sdc_set_load
     proc set_driving_cell {args} {}
     proc set_load {args} {}
-    read_constraints flow/constraints/genkwa_itp_func.sdc
+    read_constraints $::mode_sdc_dir/genkwa_itp_func.sdc
     rename set_driving_cell {}
     rename set_load {}
     rename sdc_set_driving_cell set_driving_cell
@@ -68,7 +68,7 @@ if {$views eq "liberty"} {
 if {$views eq "layout"} {
     # Constraints of each mode, flattened, with the port drive of the integration
     foreach mode {shift func} {
-        read_constraints flow/constraints/genkwa_itp_$mode.sdc
+        read_constraints $::mode_sdc_dir/genkwa_itp_$mode.sdc
         write_sdc -digits 3 $handoff_dir/genkwa_itp_$mode.sdc
         puts "handoff: wrote $handoff_dir/genkwa_itp_$mode.sdc in [elapsed] s"
     }

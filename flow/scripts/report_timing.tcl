@@ -17,7 +17,7 @@ foreach inst [[ord::get_db_block] getInsts] {
         break
     }
 }
-read_constraints flow/constraints/genkwa_itp_$mode.sdc
+read_constraints $::mode_sdc_dir/genkwa_itp_$mode.sdc
 set_parasitics
 
 # Extracted parasitics when a SPEF is given, else wires estimated from the placement
@@ -29,10 +29,10 @@ if {[info exists ::env(SPEF)]} {
     puts "timing: parasitics estimated from the placement, clocks [expr {$::clock_tree_built ? "propagated" : "ideal"}]"
 }
 
-# Logic levels of a path: the combinational cells that it passes
-proc logic_levels {path} {
+# Logic levels of a path: the combinational cells from its startpoint on
+proc logic_levels {pins} {
     set levels 0
-    foreach pin [$path pins] {
+    foreach pin $pins {
         if {[get_property $pin direction] ne "output" || [get_property $pin is_port]} continue
         set cell [get_cells -of_objects $pin]
         if {![[[sta::sta_to_db_inst $cell] getMaster] isSequential]} {
@@ -42,18 +42,17 @@ proc logic_levels {path} {
     return $levels
 }
 
-# The startpoint is the register clock pin or input port ahead of the clock source
-set clock_sources [lmap port [get_ports {core_clk fabric_clk}] {get_full_name $port}]
+# Describe a path by its startpoint and endpoint
+# The path's pins run from the endpoint back through the clock tree, so only those up to the startpoint count.
 proc describe {path_end} {
-    global clock_sources
-    set path [$path_end path]
-    set pins [$path pins]
-    set start [lindex $pins end]
-    if {[get_full_name $start] in $clock_sources && [llength $pins] > 1} {
-        set start [lindex $pins end-1]
+    set start [get_full_name [get_property $path_end startpoint]]
+    set pins [[$path_end path] pins]
+    set index [lsearch -exact [lmap pin $pins {get_full_name $pin}] $start]
+    if {$index < 0} {
+        error "startpoint $start is not on its path"
     }
-    return [format "%9.1f  %3d  %s -> %s" [sta::time_sta_ui [$path_end slack]] [logic_levels $path] \
-        [get_full_name $start] [get_full_name [$path_end pin]]]
+    return [format "%9.1f  %3d  %s -> %s" [sta::time_sta_ui [$path_end slack]] [logic_levels [lrange $pins 0 $index]] \
+        $start [get_full_name [$path_end pin]]]
 }
 
 # Worst, total and failing slack of each group
@@ -122,6 +121,28 @@ if {$corner eq "FF"} {
     }
     puts [format "timing: counter-fed response registers %d of %d, worst setup slack %.1f ps at %s" \
         $fed [llength $response_registers] $worst_slack $worst_register]
+
+    # Worst path of each critical class
+    set srams [get_cells -filter "ref_name == fakeram_256x128" *]
+    set sram_controls [get_pins -of_objects $srams -filter "name =~ addr_in* || name == we_in || name == ce_in"]
+    set forward_registers [get_cells -filter "ref_name =~ SDFH*" u_bank*/compute_forward_q*]
+    set classes [list \
+        "SRAM read" [list -from $srams] \
+        "SRAM address and control" [list -to $sram_controls] \
+        "SRAM write data" [list -to [get_pins -of_objects $srams -filter "name =~ wd_in*"]] \
+        "forward select" [list -to $forward_registers] \
+        "forward data" [list -from $forward_registers] \
+        "fill input half" [list -from [get_ports fill_in*]] \
+        "fill output half" [list -to [get_ports fill_out*]] \
+        "lookup inputs" [list -from [get_ports -filter "direction == input" lookup*]] \
+        "lookup outputs" [list -to [get_ports -filter "direction == output" lookup*]]]
+    foreach {class selector} $classes {
+        set path_end [lindex [find_timing_paths -path_delay max -group_path_count 1 -sort_by_slack {*}$selector] 0]
+        if {$path_end eq ""} {
+            error "no path in class $class"
+        }
+        puts "timing: class [format %-25s $class] [describe $path_end]"
+    }
 
     # Worst paths by endpoint
     puts "timing: worst paths (slack ps, logic levels, startpoint -> endpoint)"
