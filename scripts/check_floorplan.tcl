@@ -294,7 +294,7 @@ run_check floorplan {
         }
         puts "reference: $compared ports compared with $::env(CHECK_REFERENCE_DB), $moved_pins differ,\
             [llength $macros] macros, $moved_macros moved"
-        $reference_db destroy
+        odb::dbDatabase_destroy $reference_db
     }
 
     # Check routing layers in the flow settings

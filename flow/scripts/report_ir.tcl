@@ -7,8 +7,9 @@ file mkdir $build_dir/reports
 estimate_parasitics -placement
 
 # Power at the typical corner
-# Logic toggles at the tool's default input activity; each SRAM draws the specification's 4 mW.
-set sram_mw 4.0
+# Logic toggles at the tool's default input activity; each SRAM draws the specification's 4 mW, scaled
+# with the clock to 4.5 mW in the 900 MHz grade.
+set sram_mw [expr {[info exists ::env(GRADE)] && $::env(GRADE) eq "900" ? 4.5 : 4.0}]
 set srams 0
 foreach inst [[ord::get_db_block] getInsts] {
     if {[[$inst getMaster] getName] eq "fakeram_256x128"} {
