@@ -72,7 +72,17 @@ Pin sides                ``lookup*`` west and ``resolve*`` east, both below the 
 Routing layers           No ``-signal`` or ``-clock`` range or ``MAX_ROUTING_LAYER`` in
                          ``flow/`` above M7, no port shape above M7, and once the block is
                          routed no signal wire, via or route guide above M7
+Reference block          With ``CHECK_REFERENCE_DB``: every port's pin shapes, every macro's
+                         place and orientation and the die box equal to those of the
+                         reference database
 ======================== ===================================================================
+
+A speed grade is held to the 800 MHz block. ``make check-floorplan GRADE=900``
+builds the 800 MHz placement (``build/flow/9_place.odb``) if needed and names
+it as the reference. On the grade's run r12 placement it compared 1,428 ports
+and 8 macros and found no difference. On a copy of that placement with one
+lookup pin moved up by one track and one macro moved 0.27 um east, the check
+failed and named both.
 
 Macros are told apart by their instance names (``u_bankN/u_wayM_a`` and
 ``_b``), independently of the way the floorplan script finds them. On a

@@ -23,16 +23,18 @@ step() {
     fi
 }
 
-# place the 800 MHz block and the 900 MHz grade side by side, each in its own build folder
-both_placements() {
-    make --no-print-directory place timing > build/ci_place.log 2>&1 &
+# run make targets for the 800 MHz block and the 900 MHz grade side by side, each in its own build folder
+both_grades() {
+    local log=$1
+    shift
+    make --no-print-directory "$@" > build/ci_$log.log 2>&1 &
     local block=$!
-    make --no-print-directory place timing GRADE=900 > build/ci_place_900.log 2>&1 &
+    make --no-print-directory "$@" GRADE=900 > build/ci_${log}_900.log 2>&1 &
     local grade=$!
     local status=0
     wait $block || status=1
     wait $grade || status=1
-    cat build/ci_place.log build/ci_place_900.log
+    cat build/ci_$log.log build/ci_${log}_900.log
     return $status
 }
 
@@ -41,18 +43,17 @@ echo "ci: mutants and coverage start in the background"
 make --no-print-directory mutants > build/ci_mutants.log 2>&1 &
 mutants_pid=$!
 
-step bench make --no-print-directory bench
-step bench-900 make --no-print-directory bench GRADE=900
+step bench both_grades bench bench
 step a1-bench make --no-print-directory a1-bench
 step a1-prove make --no-print-directory a1-prove
-step flow both_placements
-step early make --no-print-directory early
-step early-900 make --no-print-directory early GRADE=900
+step flow both_grades place place timing
+step early both_grades early early
 step check-floorplan-900 make --no-print-directory check-floorplan GRADE=900
 step check-floorplan make --no-print-directory check-floorplan
 step check-scan make --no-print-directory check-scan
 step check-spares make --no-print-directory check-spares
 step check-slvt make --no-print-directory check-slvt
+step grade-checks make --no-print-directory check-scan check-spares check-slvt GRADE=900
 step check-x-reset make --no-print-directory check-x-reset
 step check-scan-shift make --no-print-directory check-scan-shift
 step check-cases make --no-print-directory check-cases
