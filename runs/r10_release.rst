@@ -25,7 +25,16 @@ Rebuild
 
 A0's ``final.def`` is byte for byte the one of run r09, and A1's
 ``final.def`` the one of run r09b, so the stages repeat exactly at a fixed
-thread count. The GDS streams differ only in their time stamps.
+thread count. The GDS streams differ only in their time stamps. These are
+the checksums of release 1.0's databases, which a later run compares to show
+A0 and A1 unchanged:
+
+=================== ================================
+Database            md5 of ``final.def``
+=================== ================================
+A0 (build/flow)     ``146d2619db627c38b2356c2c6177a4ed``
+A1 (build/a1)       ``7c681c8e2f74adb94292bc31cb690bcf``
+=================== ================================
 
 =================================== ===================== =====================
 Item                                A0                    A1
@@ -166,8 +175,9 @@ record of run r10, gave::
     SIGNOFF PASS genkwa_itp-a1: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
 The own checks of that run come after the command runs and had not ended
-when this record was written; on the same databases in run r10 they gave
-the results above (the A1 metal check failing on A0's 145 pads).
+when this record was written, so run r11 has no own-check results of its
+own. Its databases equal run r10's, on which the checks gave the results
+above (the A1 metal check failing on A0's 145 pads).
 
 Open
 ----
