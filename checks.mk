@@ -59,10 +59,11 @@ grade-builds: gds timing_final clocks_final picture_final handoff-grade
 # Own checks of a speed grade's final database
 checks-grade:
 	@status=0; \
-	for check in check-floorplan check-scan check-spares check-slvt check-scan-shift check-clock-tree; do \
+	for check in check-floorplan check-scan check-spares check-slvt check-scan-shift; do \
 		$(MAKE) --no-print-directory $$check CHECK_DB=$(CHECK_DB) || status=1; \
 	done; \
 	$(MAKE) --no-print-directory check-port-clocks CTS_DB=$(CHECK_DB) || status=1; \
+	$(MAKE) --no-print-directory check-clock-tree CLOCK_TREE_DB=$(CHECK_DB) CLOCK_TREE_SPEF=$(BUILD)/final.spef || status=1; \
 	exit $$status
 
 # RELEASE=1 applies the release bars, so that one clean `make signoff RELEASE=1` is the release run of
@@ -177,3 +178,11 @@ prove-reach:
 .PHONY: feed-points
 feed-points: pdn
 	env FEED_DB=$(BUILD)/4_pdn.odb openroad -exit -no_init scripts/feed_points.tcl | grep -E "^(feed_points|sources)"
+
+# Core clock skew and insertion delay at SS and FF, on 10_cts.odb unless CLOCK_TREE_DB names a database
+# CLOCK_TREE_SPEF gives its parasitics (estimated from the placement without one), CLOCK_TREE_OFFSET_GROUPS
+# the groups skewed on purpose, and CLOCK_TREE_MAX_SKEW, CLOCK_TREE_MAX_LATENCY_SS and _FF the bars.
+.PHONY: check-clock-tree
+check-clock-tree:
+	env CLOCK_TREE_SPEF=$(CLOCK_TREE_SPEF) scripts/report_clock_tree.sh $(or $(CLOCK_TREE_DB),$(BUILD)/10_cts.odb) \
+		$(CURDIR)/$(BUILD)/clock_tree

@@ -227,6 +227,35 @@ Sign-off judges that limit. This script only reports the figures, and it
 fails when a corner, a clock or the port registers give no figures, or when
 the database has no clock tree.
 
+Core clock tree
+---------------
+
+``scripts/report_clock_tree.sh DATABASE [OUTPUT_DIR]`` (``make
+check-clock-tree``) measures the core clock's skew and insertion delay at SS
+and FF, one OpenROAD session a corner, with the mode SDC of the grade
+(``MODE_SDC_DIR``) and the SPEF in ``CLOCK_TREE_SPEF``, or wires estimated
+from the placement without one. It counts every register clock pin of
+``core_clk`` (6,485, scan flops, spare flops and synchronizers among them)
+and the clock pin of each of the eight SRAMs. Clock gates and the 63
+``fabric_clk`` registers are not counted. A pin's latency is the midpoint of
+its early and late rise arrival, as in the sign-off command's skew figure.
+
+============================ ================================================================
+Item                         Limit
+============================ ================================================================
+Skew                         Latest minus earliest pin latency below 40 ps at SS and at FF
+Insertion delay              Mean pin latency at most release 1.0's sign-off means, 266.8 ps
+                             at SS and 172.1 ps at FF (``CLOCK_TREE_MAX_LATENCY_SS``, ``_FF``)
+Groups skewed on purpose     Each listed in ``CLOCK_TREE_OFFSET_GROUPS`` with a reason, left
+                             out of the skew figure and printed with its offset
+============================ ================================================================
+
+The report names the earliest and latest pins with their leaf and group and
+writes a table of every group (free tree leaves, clock gates, SRAMs) to
+``SS.groups.tsv`` and ``FF.groups.tsv``. On run r10's final database of
+release 1.0 it fails with 65.8 ps at SS and 68.5 ps at FF, the sign-off
+command's own figures, and mean latencies of 266.8 and 172.1 ps.
+
 A1 metal
 --------
 

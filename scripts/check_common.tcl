@@ -213,3 +213,18 @@ proc clock_root {iterm} {
     return "no clock port"
 }
 set clock_root_cache {}
+
+# Read the SPEF in CHECK_SPEF, or estimate the wires from the placement
+proc read_parasitics {} {
+    if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
+        if {![file isfile $::env(CHECK_SPEF)]} {
+            error "$::env(CHECK_SPEF) does not exist"
+        }
+        read_spef $::env(CHECK_SPEF)
+        return "SPEF $::env(CHECK_SPEF)"
+    }
+    source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+    set_wire_rc -clock -layer M5
+    estimate_parasitics -placement
+    return "estimated from placement"
+}

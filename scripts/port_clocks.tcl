@@ -12,18 +12,7 @@ set ::clock_tree_built 1
 read_sdc [expr {[info exists ::env(MODE_SDC_DIR)] ? $::env(MODE_SDC_DIR) : "flow/constraints"}]/genkwa_itp_func.sdc
 
 # Parasitics from a SPEF of this corner when one is given, else estimated from the placement
-if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
-    if {![file isfile $::env(CHECK_SPEF)]} {
-        error "$::env(CHECK_SPEF) does not exist"
-    }
-    read_spef $::env(CHECK_SPEF)
-    set parasitics "SPEF $::env(CHECK_SPEF)"
-} else {
-    source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
-    set_wire_rc -clock -layer M5
-    estimate_parasitics -placement
-    set parasitics "estimated from placement"
-}
+set parasitics [read_parasitics]
 puts "port_clocks: corner $corner, parasitics $parasitics"
 
 # A clock tree is needed for the figures to mean anything
