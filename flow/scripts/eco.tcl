@@ -13,7 +13,9 @@ foreach view {SS FF} {
 }
 
 # Hold must reach the margin; a swapped cell must keep this much setup slack on its pins.
-set hold_margin 6.0
+# The 900 MHz grade's sign-off read its worst hold, on a scan input port, 3 ps below this stage's
+# figure (run r12: +3.9 against +7.0 ps at FF), so the grade asks for 10 ps.
+set hold_margin [expr {[info exists ::env(GRADE)] && $::env(GRADE) eq "900" ? 10.0 : 6.0}]
 set setup_reserve 30.0
 
 proc eco_slacks {label} {
