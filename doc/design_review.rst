@@ -186,7 +186,7 @@ run r10, timed at 1.111 ns (*Genkwa-ITP floorplan*, *900 MHz speed grade*).
        least the slack that it lost between placement and routing in run r10,
        class by class as the floorplan's table lists it.
      - placement timing of the grade (``make timing GRADE=900``), read class
-       by class
+       by class in run r12, placed and routed side by side in run r13
    * - G2
      - The budgets named only the SRAM read side. The address path from
        ``read_select_q`` through the bank arbitration up the pin channel to
@@ -196,7 +196,7 @@ run r10, timed at 1.111 ns (*Genkwa-ITP floorplan*, *900 MHz speed grade*).
      - The SRAM input side (address, enables, write data) has rows of its own
        in the class table, each with its own placement mark.
      - placement and routed timing of the grade (``make timing GRADE=900``,
-       ``make timing_final GRADE=900``)
+       ``make timing_final GRADE=900``), runs r12 and r13
    * - G3
      - The bank read and the SRAM address meet at the same SRAM clock pin, so
        moving the SRAM clock only trades one against the other (-31.3 and
@@ -207,8 +207,9 @@ run r10, timed at 1.111 ns (*Genkwa-ITP floorplan*, *900 MHz speed grade*).
      - Groups given useful skew on purpose are listed with their offset,
        reason and hold cost, and are left out of the skew figure. Every other
        register and SRAM clock pin counts.
-     - ``check-clock-tree`` with its offset group list, hold at FF in
-       sign-off of ``genkwa_itp-900``
+     - ``check-clock-tree`` with its offset group list (empty in run r13,
+       where the SRAMs sit at the late end of the balanced window instead),
+       hold at FF in sign-off of ``genkwa_itp-900``
    * - G4
      - The macro has only a typical view, timed at SS with a 10% derate
        (239.8 ps clock-to-output, 50 ps setup), while the cells of the bank
@@ -232,4 +233,5 @@ run r10, timed at 1.111 ns (*Genkwa-ITP floorplan*, *900 MHz speed grade*).
        core_clk registers with hold at the same edge. Paths to fabric_clk
        registers keep the crossing bound.
      - shift mode of ``genkwa_itp-900`` (setup and hold at 10 ns, every
-       corner), ``check-slvt``
+       corner), ``check-slvt``; run r12 records the fabric-flop bound that the
+       first version of the exception broke

@@ -690,13 +690,15 @@ timing, a 4 ns budget and nine core cycles to the core_clk registers with hold
 at the same edge, so that repair spends no SLVT cells or area on the 6,548
 scan-enable pins at 1.111 ns.
 
-The figures below come from an OpenSTA session outside the flow on run r10's
-databases at SS: the placed block (``9_place.odb``, estimated wires and ideal
+The figures below are from run r10's databases at SS: the placed block (``9_place.odb``, estimated wires and ideal
 clocks, as ``make timing`` reads it) and the routed block (``final.odb`` and
 ``final.spef``, propagated clocks). The first two slack columns use the
 800 MHz functional constraints and the last one the grade's, so the last
 column is the release 1.0 layout timed at 1.111 ns, not a build of the grade.
-No build of the grade was timed for this section. Each slack is the worst of
+The class report of ``flow/scripts/report_timing.tcl`` gives every row but
+the update read, the top-two pick, the SRAM enable and the resolution inputs,
+which come from an OpenSTA session on the same databases and constraints that
+is not part of the project. The grade's own figures follow the table. Each slack is the worst of
 its class at that stage, and the path column names the routed one. Classes
 that start or end at an SRAM rest on its typical-only view and are estimates.
 
@@ -735,6 +737,25 @@ placement and routing. It differs from class to class, and the block's own
 figures (+179.3 ps placed, +107.7 ps routed) come from two different paths.
 The write registers reach ``wd_in`` with +583.2 ps routed at 1.25 ns, and the
 fill inputs reach the fill stage's data registers with +359.9 ps.
+
+The grade's own build (runs r12 and r13, ``make timing`` and ``make
+timing_final`` with ``GRADE=900``) places with the clock at 1.111 ns and
+repairs toward it, and its tree balances the SRAMs against the registers, so
+it keeps more than the release 1.0 layout timed at 1.111 ns.
+
+=========================== ============ ============ ============
+Path class, SS, 1.111 ns    r10 routed   Grade placed Grade routed
+                            (last column (run r12)    (run r13)
+                            above)
+=========================== ============ ============ ============
+SRAM read (estimate)        -31.3        +192.0       +108.3
+SRAM address and control    -16.4        +92.6        +39.0
+(estimate)
+SRAM write data (estimate)  +190.1       +235.6       +230.4
+Forward data                +114.2       +257.5       +146.5
+Fill input half             +104.6       +333.8       +98.9
+Lookup inputs               +68.3        +386.0       +104.3
+=========================== ============ ============ ============
 
 The bank read is the hardest class, and its cycle divides as follows on the
 worst path of run r10.
