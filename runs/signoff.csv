@@ -17,6 +17,24 @@ genkwa_itp,setup_slack_ns,0.107652
 genkwa_itp,synth_cells,21039
 genkwa_itp,timed_endpoints,28850
 genkwa_itp,wire_length_um,420373
+genkwa_itp-900,bench_cycles,7369
+genkwa_itp-900,bench_lookup_latency_cycles,6
+genkwa_itp-900,bench_predictions_per_cycle,2
+genkwa_itp-900,bench_workload_end_ns,7664.4
+genkwa_itp-900,bench_workload_start_ns,3631.2
+genkwa_itp-900,cell_area_um2,4697.46
+genkwa_itp-900,core_area_um2,32517.4
+genkwa_itp-900,die_area_um2,34137.3
+genkwa_itp-900,excepted_endpoints,172
+genkwa_itp-900,exceptions,10
+genkwa_itp-900,hold_slack_ns,0.008316
+genkwa_itp-900,max_delays_ns,1.111
+genkwa_itp-900,period_ns,1.111
+genkwa_itp-900,power_mw,64.9568
+genkwa_itp-900,setup_slack_ns,0.038981
+genkwa_itp-900,synth_cells,21039
+genkwa_itp-900,timed_endpoints,28850
+genkwa_itp-900,wire_length_um,417074
 genkwa_itp-a1,bench_cycles,7288
 genkwa_itp-a1,bench_lookup_latency_cycles,6
 genkwa_itp-a1,bench_predictions_per_cycle,2
