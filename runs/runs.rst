@@ -129,3 +129,23 @@ A dash means that the stage was not reached.
      - 0
      - 4,693.2 (A1 adds no cell)
      - ``r10_release.rst``
+   * - r12
+     - 0e68fad
+     - 900 MHz grade, placement to sign-off with release 1.0's tree
+     - +92.6 placed, +30.2 routed (1.111 ns, SS)
+     - 0
+     - +3.9
+     - 0
+     - 0
+     - 4,724.9
+     - ``r12_grade_placement.rst``
+   * - r13
+     - 7831489
+     - 900 MHz grade with its own tree, sign-off record
+     - +39.0 (1.111 ns, SS)
+     - 0
+     - +8.3
+     - 0
+     - 0
+     - 4,697.5
+     - ``r13_grade_clock_tree.rst``
