@@ -298,3 +298,47 @@ File                           Content
 
 The GDS holds an empty cell for each SRAM, because the macro abstract has no
 layout. You must merge the SRAM layout before you stream out the chip.
+
+900 MHz grade
+-------------
+
+The 900 MHz grade is a second build of A0 from the same RTL, floorplan and
+scripts (``make ... GRADE=900``, in ``build/g900/flow``), with the core clock
+at 1.111 ns. Its views come from ``make handoff-grade GRADE=900`` into
+``build/handoff/g900``, with the same file names as A0's. The figures below
+are from run r13 (sign-off record at commit ``7831489``). The grade is not
+signed off: the locked bench's reference model gives up on one random run
+under the grade's clocks (see *Genkwa-ITP README*, *Status*).
+
+=============================== ============================== ==============================
+Item                            800 MHz (A0, release 1.0)      900 MHz grade
+=============================== ============================== ==============================
+core_clk, func                  1.25 ns                        1.111 ns
+fabric_clk, func                2.5 ns                         2.5 ns
+Both clocks, shift              10 ns                          10 ns
+Port budgets                    as in *Port budgets*           the same values in ns
+Crossing and reset pin bound    1.25 ns                        1.111 ns
+Outline, pins, macros, supply   reference                      the same (pins and macros
+pins                                                           compared by the floorplan
+                                                               check)
+Liberty views                   timed at 1.25 ns               timed at 1.111 ns, SS and FF
+                                                               each in a session of its own
+Setup, func, SS / TT / FF       +107.7 / +302.8 / +364.6 ps    +39.0 / +206.8 / +265.9 ps
+Hold, func and shift, FF        +6.9 ps                        +8.3 ps
+Mean clock latency, SS / FF     266.8 / 172.1 ps               252.7 / 162.1 ps
+Core clock skew, SS / FF        65.8 / 68.5 ps                 42.7 / 30.7 ps
+Port register skew, SS          25.9 ps                        22.8 ps
+SRAM power (assumed)            4 mW each                      4.5 mW each
+Power on the workload, TT       57.87 mW                       64.96 mW
+Static IR drop, VDD / VSS       1.89% / 1.54%                  1.97% / 1.71%
+=============================== ============================== ==============================
+
+The feed points of *Power* serve the grade too. With 4.5 mW per SRAM the
+block draws about 92.8 mA on each net at 0.7 V, about 6.2 mA a feed point.
+The abstract's pins and outline are those of A0, so a chip floorplan made
+for release 1.0 takes the grade without change, and only the Liberty, SPEF
+and netlist differ. Time the chip against the grade's own Liberty views,
+since its latency and clock-to-output differ from A0's. The SRAM figures rest
+on the macro's typical-only view and are estimates; if the macro's delays
+slowed like the logic, the bank read would lose about 44 to 87 ps and the
+SRAM address about 15 to 25 ps of their slack.
