@@ -40,6 +40,7 @@ slvt        ``CHECK_DB=build/flow/9_place.odb openroad -exit -no_init -threads 3
 x_reset     ``scripts/sim_x_reset.sh [RTL_DIR] [OUTPUT_DIR]``                                  1 s
 scan_shift  ``scripts/sim_scan_shift.sh [DATABASE] [OUTPUT_DIR]``                              35 s
 port_clocks ``scripts/report_port_clocks.sh DATABASE [OUTPUT_DIR]``                            40 s
+clock_tree  ``CLOCK_TREE_SPEF=SPEF scripts/report_clock_tree.sh DATABASE [OUTPUT_DIR]``          60 s
 a1_metal    ``CHECK_DB=build/flow/final.odb openroad -exit -no_init -threads 3                 5 s
             scripts/check_a1_metal.tcl``
 =========== ================================================================================== =======

@@ -149,3 +149,13 @@ A dash means that the stage was not reached.
      - 0
      - 4,697.5
      - ``r13_grade_clock_tree.rst``
+   * - r14
+     - 7831489 (build), c230b97 (sign-off)
+     - A0, A1 and the 900 MHz grade from one clean checkout, release 1.1
+     - +107.7 (A0, A1), +39.0 (grade, 1.111 ns), SS
+     - 0
+     - +6.9 (A0, A1), +8.3 (grade)
+     - 0
+     - 0
+     - 4,693.2 (A0), 4,697.5 (grade)
+     - ``r14_release.rst``
