@@ -142,7 +142,7 @@ spef_route: route
 
 eco: spef_route
 	@$(RUN) eco $(BUILD)/13_eco.odb $(BUILD)/12_route.odb $(BUILD)/12_route.spef flow/scripts/eco.tcl \
-		flow/scripts/eco_route.tcl $(COMMON) -- \
+		flow/scripts/eco_route.tcl $(if $(GRADE),flow/scripts/clock_balance.tcl) $(COMMON) -- \
 		$(OPENROAD) flow/scripts/eco.tcl
 	@grep -E "^eco:" $(BUILD)/logs/eco.log
 

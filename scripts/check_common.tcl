@@ -214,7 +214,11 @@ proc clock_root {iterm} {
 }
 set clock_root_cache {}
 
-# Read the SPEF in CHECK_SPEF, or estimate the wires from the placement
+# Read the SPEF in CHECK_SPEF, or estimate the wires
+# Without a SPEF the wires are estimated from the placement, with clock nets at M5's resistance and
+# capacitance as in the flow, or at CHECK_CLOCK_RC (arguments of set_wire_rc -clock, such as
+# "-layer M7"); CHECK_PARASITICS=global_route estimates them from a global route with the flow's
+# layers and adjustment instead. Both serve to compare estimates with the extracted wires.
 proc read_parasitics {} {
     if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
         if {![file isfile $::env(CHECK_SPEF)]} {
@@ -225,6 +229,22 @@ proc read_parasitics {} {
     }
     source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
     set_wire_rc -clock -layer M5
+    set clock_rc "M5"
+    if {[info exists ::env(CHECK_CLOCK_RC)] && $::env(CHECK_CLOCK_RC) ne ""} {
+        set_wire_rc -clock {*}$::env(CHECK_CLOCK_RC)
+        set clock_rc $::env(CHECK_CLOCK_RC)
+    }
+    set source [expr {[info exists ::env(CHECK_PARASITICS)] ? $::env(CHECK_PARASITICS) : ""}]
+    if {$source eq "global_route"} {
+        # the flow's global route settings (flow/scripts/grt.tcl), without its repair
+        set_routing_layers -signal M2-M7 -clock M4-M7
+        set_global_routing_layer_adjustment M2-M7 0.25
+        global_route
+        estimate_parasitics -global_routing
+        return "estimated from a global route"
+    } elseif {$source ni {"" placement}} {
+        error "CHECK_PARASITICS '$source' is neither placement nor global_route"
+    }
     estimate_parasitics -placement
-    return "estimated from placement"
+    return "estimated from placement, clock wires at $clock_rc"
 }

@@ -75,6 +75,17 @@ lassign [eco_slacks "routed block"] setup_before hold_before
 set block [ord::get_db_block]
 set swaps 0
 set kept_swaps {}
+
+# The 900 MHz grade's tree is trimmed on the extracted wires first, so that the hold swaps see its
+# final arrivals (flow/scripts/clock_balance.tcl).
+if {[info exists ::env(GRADE)] && $::env(GRADE) eq "900"} {
+    source flow/scripts/clock_balance.tcl
+    foreach swap $cb_swaps {
+        incr swaps
+        lappend kept_swaps $swap
+    }
+    eco_slacks "after the clock balance"
+}
 for {set round 1} {$round <= 4} {incr round} {
     set ends [find_timing_paths -path_delay min -group_path_count 10000 -endpoint_path_count 1 \
         -slack_max $hold_margin -sort_by_slack]

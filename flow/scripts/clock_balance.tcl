@@ -1,0 +1,274 @@
+# Genkwa-ITP: balance the routed core clock tree by cell flavour (900 MHz grade)
+#
+# Sourced by eco.tcl on the routed block with its extracted wires read at SS and FF. The tree stage
+# balances on wires estimated from the placement, and routing moved the groups of run r13 by 4 to 29 ps
+# against that estimate (the clock-tree check read 42.7 ps of skew at SS against 30.6 at the tree stage).
+# A global route's estimate does no better (the same script on run r13's global route: the per-group
+# error has a spread of 6.8 ps against 6.5 from the placement), so the routed tree is trimmed on its
+# extracted wires here. A cell's flavours share its layout, so a swap changes no wire.
+#
+# A group is what the clock-tree check counts as one: the registers below one clock gate, the registers
+# of one free-tree leaf buffer, or one SRAM. Each step takes the groups that end within 0.5 ps of the
+# latest and those that start within 0.5 ps of the earliest, tries every cell on their clock paths from
+# the port down (and a gate's tree below it) in its other flavours, faster for the late groups and slower
+# for the early ones, and keeps the swap that narrows the tree most, or, at the same width, leaves fewest
+# groups at its ends. A swap stays only while the block's worst setup slack stays within 1 ps of where it
+# was and its worst hold above 0 ps (the hold swaps that follow bring it back to the margin).
+#
+# Arrivals: late at SS (arrival_max_rise with both corners read), the figure the tree stage balances on;
+# early at FF (arrival_min_rise), whose spread may not grow past the bar either.
+
+set balance_goal 34.0
+set balance_ff_bar 36.0
+set balance_steps 60
+
+proc cb_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return ""
+}
+
+proc cb_is_gate {master} {
+    return [string match ICG* [$master getName]]
+}
+
+proc cb_is_buffer {master} {
+    return [regexp {^(BUF|INV|HB)} [$master getName]]
+}
+
+proc cb_input {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] in {A CLK}} {
+            return $iterm
+        }
+    }
+    return ""
+}
+
+# Group of a sink's clock net: the nearest gate above through buffers, else the leaf buffer
+proc cb_group_of {net} {
+    set leaf [[cb_driver $net] getInst]
+    set inst $leaf
+    while 1 {
+        set master [$inst getMaster]
+        if {[cb_is_gate $master]} {
+            return $inst
+        }
+        if {![cb_is_buffer $master]} {
+            return $leaf
+        }
+        set input [cb_input $inst]
+        if {$input eq "" || [$input getNet] eq "NULL"} {
+            return $leaf
+        }
+        set driver [cb_driver [$input getNet]]
+        if {$driver eq ""} {
+            return $leaf
+        }
+        set inst [$driver getInst]
+    }
+}
+
+# Cells of a group's own clock path
+proc cb_own_cells {root} {
+    set cells [list $root]
+    # the tree below a clock gate
+    if {[cb_is_gate [$root getMaster]]} {
+        set nets [list [[$root findITerm GCLK] getNet]]
+        while {[llength $nets]} {
+            set net [lindex $nets 0]
+            set nets [lrange $nets 1 end]
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set inst [$iterm getInst]
+                if {[cb_is_buffer [$inst getMaster]]} {
+                    lappend cells $inst
+                    foreach out [$inst getITerms] {
+                        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+                            lappend nets [$out getNet]
+                        }
+                    }
+                }
+            }
+        }
+    }
+    # buffers above that drive nothing else
+    set input [cb_input $root]
+    while {$input ne "" && [$input getNet] ne "NULL"} {
+        set net [$input getNet]
+        set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+        set driver [cb_driver $net]
+        if {[llength $loads] != 1 || $driver eq "" || ![cb_is_buffer [[$driver getInst] getMaster]]} break
+        lappend cells [$driver getInst]
+        set input [cb_input [$driver getInst]]
+    }
+    return $cells
+}
+
+# Cells on a group's clock path: its own cells and every tree cell above it up to the port
+proc cb_path_cells {root} {
+    set cells [cb_own_cells $root]
+    set inst $root
+    while 1 {
+        set input [cb_input $inst]
+        if {$input eq "" || [$input getNet] eq "NULL"} break
+        set driver [cb_driver [$input getNet]]
+        if {$driver eq ""} break
+        set inst [$driver getInst]
+        set master [$inst getMaster]
+        if {![cb_is_buffer $master] && ![cb_is_gate $master]} break
+        if {$inst ni $cells} {
+            lappend cells $inst
+        }
+    }
+    return $cells
+}
+
+# Other flavours of a cell, faster or slower
+proc cb_flavours {inst direction} {
+    if {![regexp {^(.*_ASAP7_75t_)(SL|L|R)$} [[$inst getMaster] getName] -> stem flavour]} {
+        return {}
+    }
+    set order {R L SL}
+    set at [lsearch $order $flavour]
+    set names [expr {$direction eq "faster" ? [lrange $order [expr {$at + 1}] end] : [lreverse [lrange $order 0 [expr {$at - 1}]]]}]
+    return [lmap name $names {expr {[[ord::get_db] findMaster $stem$name] ne "NULL" ? "$stem$name" : [continue]}}]
+}
+
+# The core clock's register and SRAM clock pins by group
+set cb_groups {}
+set cb_clock [get_clocks core_clk]
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+        set pin_name clk
+    } elseif {[$inst findITerm CLK] ne "NULL" && ![cb_is_gate $master] && [[$inst findITerm CLK] getNet] ne "NULL"} {
+        set pin_name CLK
+    } else {
+        continue
+    }
+    set pin [get_pins [$inst getName]/$pin_name]
+    if {$cb_clock ni [get_property $pin clocks]} continue
+    set net [[$inst findITerm $pin_name] getNet]
+    if {[$master isBlock]} {
+        set root $inst
+    } else {
+        set root [cb_group_of $net]
+    }
+    dict lappend cb_groups [$root getName] $pin
+}
+set cb_cells {}
+dict for {name pins} $cb_groups {
+    set root [$block findInst $name]
+    if {[$root getMaster] ne "NULL" && [[$root getMaster] isBlock]} {
+        # an SRAM's path starts at the buffer that drives its clock pin
+        set driver [cb_driver [[$root findITerm clk] getNet]]
+        set cells {}
+        if {$driver ne ""} {
+            set cells [cb_path_cells [$driver getInst]]
+        }
+    } else {
+        set cells [cb_path_cells $root]
+    }
+    dict set cb_cells $name $cells
+}
+puts "clock balance: [dict size $cb_groups] groups, [tcl::mathop::+ {*}[lmap {n p} $cb_groups {llength $p}]] clock pins"
+
+proc cb_measure {} {
+    global cb_groups
+    set ranges {}
+    dict for {name pins} $cb_groups {
+        set late [lmap pin $pins {get_property $pin arrival_max_rise}]
+        set early [lmap pin $pins {get_property $pin arrival_min_rise}]
+        dict set ranges $name [list [tcl::mathfunc::min {*}$late] [tcl::mathfunc::max {*}$late] \
+            [tcl::mathfunc::min {*}$early] [tcl::mathfunc::max {*}$early]]
+    }
+    return $ranges
+}
+
+# Spread of late SS arrivals and of early FF arrivals, with the latest and earliest groups at SS
+proc cb_spread {ranges} {
+    set top -1e9
+    set bottom 1e9
+    set ff_top -1e9
+    set ff_bottom 1e9
+    dict for {name range} $ranges {
+        lassign $range low high ff_low ff_high
+        if {$high > $top} {
+            set top $high
+            set top_group $name
+        }
+        if {$low < $bottom} {
+            set bottom $low
+            set bottom_group $name
+        }
+        set ff_top [expr {max($ff_top, $ff_high)}]
+        set ff_bottom [expr {min($ff_bottom, $ff_low)}]
+    }
+    set late_groups {}
+    set early_groups {}
+    dict for {name range} $ranges {
+        if {[lindex $range 1] > $top - 0.5} {
+            lappend late_groups $name
+        }
+        if {[lindex $range 0] < $bottom + 0.5} {
+            lappend early_groups $name
+        }
+    }
+    return [list [expr {$top - $bottom}] [expr {$ff_top - $ff_bottom}] $top_group $bottom_group $top $bottom \
+        $late_groups $early_groups]
+}
+
+set ranges [cb_measure]
+lassign [cb_spread $ranges] spread ff_spread top_group bottom_group top bottom late_groups early_groups
+set cb_setup_floor [expr {[sta::time_sta_ui [sta::worst_slack_cmd max]] - 1.0}]
+puts [format "clock balance: before, SS late %.1f to %.1f ps (spread %.1f ps, %s to %s), FF early spread %.1f ps" \
+    $bottom $top $spread $bottom_group $top_group $ff_spread]
+set cb_swaps {}
+for {set step 0} {$step < $balance_steps && $spread > $balance_goal} {incr step} {
+    set ends [expr {[llength $late_groups] + [llength $early_groups]}]
+    set best ""
+    set best_spread $spread
+    set best_ends $ends
+    set trials {}
+    foreach {groups direction} [list $late_groups faster $early_groups slower] {
+        foreach group $groups {
+            foreach inst [dict get $cb_cells $group] {
+                if {![dict exists $trials [$inst getName]]} {
+                    dict set trials [$inst getName] [list $inst $direction $group]
+                }
+            }
+        }
+    }
+    dict for {name trial} $trials {
+        lassign $trial inst direction group
+        set old [[$inst getMaster] getName]
+        foreach new [cb_flavours $inst $direction] {
+            replace_cell [get_cells $name] [lindex [get_lib_cells */$new] 0]
+            lassign [cb_spread [cb_measure]] trial_spread trial_ff - - - - trial_late trial_early
+            set trial_ends [expr {[llength $trial_late] + [llength $trial_early]}]
+            if {($trial_spread < $best_spread - 0.2 || ($trial_spread < $best_spread + 0.2 && $trial_ends < $best_ends))
+                    && ($trial_ff <= $balance_ff_bar || $trial_ff <= $ff_spread)
+                    && [sta::time_sta_ui [sta::worst_slack_cmd max]] >= $cb_setup_floor
+                    && [sta::time_sta_ui [sta::worst_slack_cmd min]] > 0.0} {
+                set best [list $inst $old $new $group]
+                set best_spread $trial_spread
+                set best_ends $trial_ends
+            }
+        }
+        replace_cell [get_cells $name] [lindex [get_lib_cells */$old] 0]
+    }
+    if {$best eq ""} break
+    lassign $best inst old new group
+    replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells */$new] 0]
+    lappend cb_swaps [list [$inst getName] $old $new]
+    set ranges [cb_measure]
+    lassign [cb_spread $ranges] spread ff_spread top_group bottom_group top bottom late_groups early_groups
+    puts [format "clock balance: %s %s to %s (for %s, %d trials), SS spread %.1f ps, FF %.1f ps" \
+        [$inst getName] $old $new $group [dict size $trials] $spread $ff_spread]
+}
+puts [format "clock balance: %d swaps, SS late %.1f to %.1f ps (spread %.1f ps, %s to %s), FF early spread %.1f ps" \
+    [llength $cb_swaps] $bottom $top $spread $bottom_group $top_group $ff_spread]
