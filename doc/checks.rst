@@ -257,6 +257,15 @@ writes a table of every group (free tree leaves, clock gates, SRAMs) to
 release 1.0 it fails with 65.8 ps at SS and 68.5 ps at FF, the sign-off
 command's own figures, and mean latencies of 266.8 and 172.1 ps.
 
+Without a SPEF it can also estimate the clock wires at another resistance
+and capacitance (``CHECK_CLOCK_RC``, the arguments of ``set_wire_rc
+-clock``) or from a global route with the flow's layers and adjustment
+(``CHECK_PARASITICS=global_route``). ``scripts/clock_tree_compare.py A B``
+takes each group's mean latency in table B less that in table A and gives
+the count, mean, spread, least and most, over all groups and by kind; run
+r15 used both to judge how far each estimate misses the extracted tree. The
+script stops on a file that is not a group table.
+
 A1 metal
 --------
 

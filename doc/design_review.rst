@@ -207,8 +207,9 @@ run r10, timed at 1.111 ns (*Genkwa-ITP floorplan*, *900 MHz speed grade*).
      - Groups given useful skew on purpose are listed with their offset,
        reason and hold cost, and are left out of the skew figure. Every other
        register and SRAM clock pin counts.
-     - ``check-clock-tree`` with its offset group list (empty in run r13,
-       where the SRAMs sit at the late end of the balanced window instead),
+     - ``check-clock-tree`` with its offset group list (empty in runs r13
+       and r15, where the SRAMs sit at the late end of the balanced window
+       instead, and the routed trim keeps every group inside 31.5 ps at SS),
        hold at FF in sign-off of ``genkwa_itp-900``
    * - G4
      - The macro has only a typical view, timed at SS with a 10% derate

@@ -757,6 +757,13 @@ Fill input half             +104.6       +333.8       +98.9
 Lookup inputs               +68.3        +386.0       +104.3
 =========================== ============ ============ ============
 
+Run r15 trims the routed tree in the grade's ECO stage, which moves the free
+register tree and the SRAM clocks 9.2 ps later at SS. The read class then
+reads +98.5 ps, the address class +39.0 ps (its read select registers move
+with the SRAMs), the fill input half +104.7 ps and the lookup inputs
++110.0 ps; the other classes keep run r13's figures within 6 ps
+(``runs/r15_grade_clock_balance.rst``).
+
 The bank read is the hardest class, and its cycle divides as follows on the
 worst path of run r10.
 

@@ -306,7 +306,7 @@ The 900 MHz grade is a second build of A0 from the same RTL, floorplan and
 scripts (``make ... GRADE=900``, in ``build/g900/flow``), with the core clock
 at 1.111 ns. Its views come from ``make handoff-grade GRADE=900`` into
 ``build/handoff/g900``, with the same file names as A0's. The figures below
-are from run r13 (sign-off record at commit ``7831489``). The grade is not
+are from run r15 (sign-off record at commit ``f47c6dc``). The grade is not
 signed off: the locked bench's reference model gives up on one random run
 under the grade's clocks (see *Genkwa-ITP README*, *Status*).
 
@@ -323,13 +323,13 @@ pins                                                           compared by the f
                                                                check)
 Liberty views                   timed at 1.25 ns               timed at 1.111 ns, SS and FF
                                                                each in a session of its own
-Setup, func, SS / TT / FF       +107.7 / +302.8 / +364.6 ps    +39.0 / +206.8 / +265.9 ps
-Hold, func and shift, FF        +6.9 ps                        +8.3 ps
-Mean clock latency, SS / FF     266.8 / 172.1 ps               252.7 / 162.1 ps
-Core clock skew, SS / FF        65.8 / 68.5 ps                 42.7 / 30.7 ps
-Port register skew, SS          25.9 ps                        22.8 ps
+Setup, func, SS / TT / FF       +107.7 / +302.8 / +364.6 ps    +39.0 / +207.2 / +265.4 ps
+Hold, func and shift, FF        +6.9 ps                        +9.2 ps
+Mean clock latency, SS / FF     266.8 / 172.1 ps               254.7 / 162.8 ps
+Core clock skew, SS / FF        65.8 / 68.5 ps                 31.5 / 29.1 ps
+Port register skew, SS          25.9 ps                        11.2 ps
 SRAM power (assumed)            4 mW each                      4.5 mW each
-Power on the workload, TT       57.87 mW                       64.96 mW
+Power on the workload, TT       57.87 mW                       64.95 mW
 Static IR drop, VDD / VSS       1.89% / 1.54%                  1.97% / 1.71%
 =============================== ============================== ==============================
 

@@ -159,3 +159,13 @@ A dash means that the stage was not reached.
      - 0
      - 4,693.2 (A0), 4,697.5 (grade)
      - ``r14_release.rst``
+   * - r15
+     - f47c6dc
+     - 900 MHz grade, routed tree trimmed by flavour in the ECO (from run r13's route)
+     - +39.0 (1.111 ns, SS)
+     - 0
+     - +9.2
+     - 0
+     - 0
+     - 4,697.5
+     - ``r15_grade_clock_balance.rst``

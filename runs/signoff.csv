@@ -27,11 +27,11 @@ genkwa_itp-900,core_area_um2,32517.4
 genkwa_itp-900,die_area_um2,34137.3
 genkwa_itp-900,excepted_endpoints,172
 genkwa_itp-900,exceptions,10
-genkwa_itp-900,hold_slack_ns,0.008316
+genkwa_itp-900,hold_slack_ns,0.009169
 genkwa_itp-900,max_delays_ns,1.111
 genkwa_itp-900,period_ns,1.111
-genkwa_itp-900,power_mw,64.9568
-genkwa_itp-900,setup_slack_ns,0.038981
+genkwa_itp-900,power_mw,64.9543
+genkwa_itp-900,setup_slack_ns,0.038952
 genkwa_itp-900,synth_cells,21039
 genkwa_itp-900,timed_endpoints,28850
 genkwa_itp-900,wire_length_um,417074
