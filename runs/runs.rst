@@ -169,3 +169,13 @@ A dash means that the stage was not reached.
      - 0
      - 4,697.5
      - ``r15_grade_clock_balance.rst``
+   * - r16
+     - f47c6dc (build), c4b5082 (sign-off)
+     - A0, A1 and the 900 MHz grade with its trimmed tree from one clean checkout, release 1.1
+     - +107.7 (A0, A1), +39.0 (grade, 1.111 ns), SS
+     - 0
+     - +6.9 (A0, A1), +9.2 (grade)
+     - 0
+     - 0
+     - 4,693.2 (A0), 4,697.5 (grade)
+     - ``r16_release.rst``
