@@ -49,7 +49,8 @@ cts           ``10_cts.odb``                 clock trees, setup and hold repair 
 grt           ``11_grt.odb``                 global route, repair on its wires        968 s
 route         ``12_route.odb``               detailed route                           2,833 s
 spef_route    ``12_route.spef``              extraction of the routed block           22 s
-eco           ``13_eco.odb``                 hold ECO by flavour swaps                81 s
+eco           ``13_eco.odb``                 hold ECO by flavour swaps (the grade     81 s
+                                             trims its clock tree first, run r15)
 final         ``final.odb``, ``final.def``   fill cells, final database               64 s
 gds           ``final.gds``                  GDS stream                               6 s
 spef          ``final.spef``                 extraction                               26 s
