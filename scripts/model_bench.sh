@@ -42,7 +42,7 @@ build() {
     # shellcheck disable=SC2086
     if ! verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
             -Wno-TIMESCALEMOD -Wno-ZERODLY --Mdir "$dir/obj" --top-module genkwa_itp_tb -o bench \
-            -j 4 -O1 -Itb -Itb/models scripts/model_bench/cells.sv $files tb/models/fakeram_256x128.v \
+            -j 4 -O1 --output-split 5000 --output-split-cfuncs 500 -Itb -Itb/models scripts/model_bench/cells.sv $files tb/models/fakeram_256x128.v \
             "$dir/itp_model.sv" tb/genkwa_itp_tb.sv > "$dir/build.log" 2>&1; then
         tail -20 "$dir/build.log"
         fail "the bench did not build, see $dir/build.log"
@@ -67,6 +67,8 @@ run() {
     local last
     last=$(grep -E "^BENCH (PASS|FAIL)" "$log" | tail -1)
     [ -n "$last" ] || fail "no BENCH line in $log (exit $status)"
+    # the bench's closing lines name what failed
+    grep -E "^BENCH " "$log" | tail -3
     if [ "$last" != "BENCH PASS" ]; then
         fail "$(grep -m1 "^BENCH FAIL" "$log")"
     fi

@@ -120,6 +120,17 @@ run_case() {
             expect_failure $name "FAULT chain" env SCAN_NETLIST=$build/$name/broken.v \
                 scripts/sim_scan_shift.sh "$source_db" "$build/$name"
             ;;
+        model_order_limit)
+            # The reference model's enumeration bound set low: the bench must end with the bound's BENCH FAIL line
+            mkdir -p "$build/$name"
+            if ! scripts/model_bench.sh build tb/itp_model.sv "$build/$name/bench" > "$build/$name/make.log" 2>&1; then
+                echo "case $name: the bench could not be built, see $build/$name/make.log"
+                wrong=$((wrong + 1))
+                return
+            fi
+            expect_failure $name "BENCH FAIL: the order model hit its enumeration limit" scripts/model_bench.sh run \
+                "$build/$name/bench" "$build/$name/run.log" +test=random +seed=2 +model_order_limit=16 +period_ns=1.25
+            ;;
         port_clocks_no_tree)
             mkdir -p "$build/$name"
             expect_failure $name "no clock tree in this database" scripts/report_port_clocks.sh "$source_db" "$build/$name"
@@ -133,7 +144,7 @@ run_case() {
 
 all=(floorplan_pin_east floorplan_macro_unmirrored floorplan_cell_in_keepout floorplan_wire_m8 scan_unstitched
      spares_slvt spares_group_removed slvt_over_cap
-     x_reset_unreset_flop scan_shift_enable_low port_clocks_no_tree)
+     x_reset_unreset_flop scan_shift_enable_low port_clocks_no_tree model_order_limit)
 [ -f "$source_db" ] || { echo "missing $source_db"; exit 1; }
 for name in "${@:-${all[@]}}"; do
     run_case "$name"
