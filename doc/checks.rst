@@ -468,11 +468,37 @@ scan_shift_enable_low       SE of the 1000th scan flop in the netlist      ``CHE
 port_clocks_no_tree         the placed database, which has no clock tree   ``CHECK port_clocks FAIL: SS: no clock tree in this
                                                                            database, so the figures above are of the
                                                                            unbuffered clock nets``
+model_order_limit           the reference model's enumeration bound set    ``BENCH FAIL: the order model hit its enumeration
+                            to 16 (``+model_order_limit=16``) in           limit 13 times``, under ``CHECK bench_run FAIL``
+                            ``random`` seed 2 at 1.25 ns
 =========================== ============================================== =====================================================
 
 The floorplan cases were made from a placed database that already misses the
 utilization target, so their verdict lines name that fault first and the
 broken item in a later fault line.
+
+Reference model's enumeration bound
+-----------------------------------
+
+The bench's reference model (``tb/itp_model.sv``) allows a lookup any
+configuration of its set that the queued resolutions can reach, in any
+interleaving of the two ports (``itp_table::reachable``). It lists those
+configurations once each, with an associative array on the packed
+configuration as the duplicate search, so the cost of one enumeration grows
+with its count. It stops at a bound, 100,000 configurations unless
+``+model_order_limit=N`` gives another. An enumeration that passes the bound
+counts in ``limit_hits``, and the bench then ends the run with ``BENCH FAIL:
+the order model hit its enumeration limit N times``, so a bound that is met
+is never a silent pass.
+
+In run r17 the largest enumeration of any run was 90 configurations at a
+1.25 ns core clock and 4,759 at 1.111 ns, both in ``random`` seed 2
+(``runs/r17_model_enumeration.rst``). With ``+model_digest`` the model logs
+a digest of each lookup's allowed answers and each new largest enumeration;
+``scripts/model_bench.sh study`` runs the twelve runs at both clocks with it,
+and ``scripts/model_compare.py`` compares two such studies lookup by lookup.
+The case ``model_order_limit`` under *Broken inputs* runs the bench with the
+bound at 16 and requires the bound's failure line.
 
 Limitations
 -----------

@@ -236,3 +236,20 @@ run r10, timed at 1.111 ns (*Genkwa-ITP floorplan*, *900 MHz speed grade*).
      - shift mode of ``genkwa_itp-900`` (setup and hold at 10 ns, every
        corner), ``check-slvt``; run r12 records the fabric-flop bound that the
        first version of the exception broke
+   * - G6
+     - The bench's reference model searched its whole list of reachable
+       configurations for each new one and gave up past 3,000. At the
+       grade's clock ratio, ``random`` seed 2 passed that count at core edge
+       1981; the model then allowed no answer and 26 lookups failed, so the
+       grade's bench, gate-level runs, coverage and mutants could not pass
+       (release 1.1, run r16).
+     - high
+     - The duplicate search is keyed on the packed configuration, so the cost
+       grows with the count; the bound is 100,000 and
+       ``+model_order_limit=N`` sets it. The largest enumeration of any run
+       is 4,759 (1.111 ns) and 90 (1.25 ns), and at 1.25 ns the allowed
+       answers equal the old model's at every lookup.
+     - all twelve runs at both clocks, compared lookup by lookup in run r17
+       (``scripts/model_compare.py``); ``model_order_limit`` of ``make
+       check-cases``; bench, gatesim, coverage and mutants of all three
+       configurations in run r18
