@@ -43,6 +43,12 @@ echo "ci: mutants and coverage start in the background"
 make --no-print-directory mutants > build/ci_mutants.log 2>&1 &
 mutants_pid=$!
 
+# build the bench of the model bound case beside the flow; the case reuses a current build
+echo "ci: the bench of the model bound case builds in the background"
+mkdir -p build/checks/cases/model_order_limit
+scripts/model_bench.sh build tb/itp_model.sv build/checks/cases/model_order_limit/bench > build/ci_model_bench.log 2>&1 &
+model_bench_pid=$!
+
 step bench both_grades bench bench
 step a1-bench make --no-print-directory a1-bench
 step a1-prove make --no-print-directory a1-prove
@@ -56,6 +62,7 @@ step check-slvt make --no-print-directory check-slvt
 step grade-checks make --no-print-directory check-scan check-spares check-slvt GRADE=900
 step check-x-reset make --no-print-directory check-x-reset
 step check-scan-shift make --no-print-directory check-scan-shift
+wait "$model_bench_pid" || echo "ci: the early bench build failed, check-cases builds it again: $(tail -1 build/ci_model_bench.log)"
 step check-cases make --no-print-directory check-cases
 step prove make --no-print-directory prove
 step prove-bad make --no-print-directory prove-bad
