@@ -117,3 +117,10 @@ Each of the four checks failed only on its row in ``signoff/pending``
 ("nothing fails under the pending row ...: remove the row"), so the four
 grade rows left that file in the next commit. Release 1.1.1 (run r18) runs
 all four on all three configurations again from a clean build.
+
+The same four checks on A0 (``signoff run signoff/genkwa_itp.toml --only
+bench,gatesim,coverage,mutants -j 4``, release 1.1's A0 database,
+``final.def`` ``146d2619…``) pass with the fixed model: all 12 runs, all 24
+gate-level runs, 100% of lines (369 of 369) and branches (169 of 169), and
+29 of 30 mutants with 19 of 20 in control logic, the survivors again numbers
+18 and 96. These are release 1.0's counts. A1's checks ran in run r18 only.
