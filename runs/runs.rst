@@ -179,3 +179,13 @@ A dash means that the stage was not reached.
      - 0
      - 4,693.2 (A0), 4,697.5 (grade)
      - ``r16_release.rst``
+   * - r17
+     - 6f24f0c, bb9059e
+     - bench's reference model with a keyed enumeration, compared lookup by lookup with release 1.1's at both clocks; bench, gatesim, coverage and mutants of A0 and the grade on release 1.1's databases
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``r17_model_enumeration.rst``
