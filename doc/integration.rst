@@ -9,7 +9,10 @@ and time it. The figures come from run r08b (commit ``b14665e``) unless
 another run is named. The closing run from a clean checkout of ``ad8b178``
 and the release run r10 (release 1.0, built at ``fdeec77``, signed off at
 ``4900995``) repeated them exactly, and the views of release 1.0 are those
-that ``make handoff`` writes at that commit. Outline, pin and supply figures were read
+that ``make handoff`` writes at that commit. Releases 1.1 (run r16) and 1.1.1
+(run r18, signed off at ``b2135c3``) rebuilt A0's and A1's ``final.def`` byte for byte, so
+their views come from the same databases; release 1.1.1 changes only the bench's reference
+model. Outline, pin and supply figures were read
 from the A0 database itself.
 
 Outline and pins
@@ -306,9 +309,13 @@ The 900 MHz grade is a second build of A0 from the same RTL, floorplan and
 scripts (``make ... GRADE=900``, in ``build/g900/flow``), with the core clock
 at 1.111 ns. Its views come from ``make handoff-grade GRADE=900`` into
 ``build/handoff/g900``, with the same file names as A0's. The figures below
-are from run r15 (sign-off record at commit ``f47c6dc``). The grade is not
-signed off: the locked bench's reference model gives up on one random run
-under the grade's clocks (see *Genkwa-ITP README*, *Status*).
+are from run r15 (sign-off record at commit ``f47c6dc``), and release
+1.1.1's run r18 rebuilt the same database (``final.def``
+``454aa467879771c7989bbcc14f7276bc``) and signed it off under the release
+bars at commit ``b2135c3`` (see *Genkwa-ITP README*, *Status*). Its bench,
+gate-level runs, coverage (100% of lines and branches) and mutants (29 of
+30, 19 of 20 in control logic) pass with the bench's keyed reference model
+of run r17.
 
 =============================== ============================== ==============================
 Item                            800 MHz (A0, release 1.0)      900 MHz grade

@@ -124,3 +124,13 @@ bench,gatesim,coverage,mutants -j 4``, release 1.1's A0 database,
 gate-level runs, 100% of lines (369 of 369) and branches (169 of 169), and
 29 of 30 mutants with 19 of 20 in control logic, the survivors again numbers
 18 and 96. These are release 1.0's counts. A1's checks ran in run r18 only.
+
+Continuous integration
+----------------------
+
+``.ci/run`` from a clean clone at commit ``139547d``, with an empty home,
+beside the builds of run r18: 17 passed, 0 failed, 1,384 s. CI builds the
+bound case's bench in the background from its start (about 3 minutes on
+four threads, beside the bench step), and check-cases then finds the build
+current and ran all twelve cases in 78 s (90 s without the new case in the
+run at ``c4b5082``, whose whole run took 1,522 s).

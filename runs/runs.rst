@@ -189,3 +189,13 @@ A dash means that the stage was not reached.
      - -
      - -
      - ``r17_model_enumeration.rst``
+   * - r18
+     - bb9059e (build), b2135c3 (sign-off)
+     - A0, A1 and the 900 MHz grade from one clean checkout with the keyed reference model, release 1.1.1: SIGNOFF PASS on all three
+     - +107.7 (A0, A1), +39.0 (grade, 1.111 ns), SS
+     - 0
+     - +6.9 (A0, A1), +9.2 (grade)
+     - 0
+     - 0
+     - 4,693.2 (A0), 4,697.5 (grade)
+     - ``r18_release.rst``
