@@ -6,42 +6,63 @@ PYTHON_EXE ?= python3
 export FLOW_HOME
 
 # Speed grade: empty for the 800 MHz block (A0, and A1 on it), 900 for the 900 MHz grade of A0.
-# A grade has its own build folder, layout SDC and synthesis clock; the scripts are the same, and
-# each script change for a grade is kept behind GRADE in the stage's environment.
+# Outline: empty for A0's outline, compact for the compact derivative of A0 at 800 MHz.
+# A grade or an outline has its own build folder; the scripts are the same, and each script change
+# for one of them is kept behind a setting in the stage's environment (VARIANT_ENV).
+# CLOCK_TREE=balanced selects the split and centred leaf parents, the balanced SRAM trunks and the
+# routed trim on extracted wires.
 GRADE ?=
-ifeq ($(GRADE),)
+OUTLINE ?=
+ifneq ($(GRADE),)
+ifneq ($(OUTLINE),)
+$(error GRADE and OUTLINE cannot both be set)
+endif
+endif
+ifeq ($(GRADE)$(OUTLINE),)
 BUILD := build/flow
 ORFS_WORK := build/orfs
-GRADE_SDC :=
-GRADE_SYNTH :=
-GRADE_ENV :=
+VARIANT_SDC :=
+VARIANT_SYNTH :=
+VARIANT_ENV :=
 export BUILD_DIR := $(BUILD)
 export MODE_SDC_DIR := flow/constraints
 else ifeq ($(GRADE),900)
 BUILD := build/g900/flow
 ORFS_WORK := build/g900/orfs
-GRADE_SDC := $(sort $(wildcard grade/900/*.sdc))
-GRADE_SYNTH := ABC_CLOCK_PERIOD_IN_PS=1111 SDC_FILE=$(CURDIR)/grade/900/genkwa_itp_flow.sdc
-GRADE_ENV := GRADE=900 FLOW_SDC=grade/900/genkwa_itp_flow.sdc MODE_SDC_DIR=grade/900
+VARIANT_SDC := $(sort $(wildcard grade/900/*.sdc))
+VARIANT_SYNTH := ABC_CLOCK_PERIOD_IN_PS=1111 SDC_FILE=$(CURDIR)/grade/900/genkwa_itp_flow.sdc
+VARIANT_ENV := GRADE=900 FLOW_SDC=grade/900/genkwa_itp_flow.sdc MODE_SDC_DIR=grade/900 CLOCK_TREE=balanced
 export MODE_SDC_DIR := grade/900
 export BUILD_DIR := $(BUILD)
+else ifeq ($(OUTLINE),compact)
+# The core is 448 sites by 56 steps of 2.16 um, and the compact takes A0's netlist. Its channels plan 66% of
+# their tracks, from the released block's routed channels (doc/floorplan.rst, Compact derivative).
+BUILD := build/compact/flow
+ORFS_WORK := build/compact/orfs
+VARIANT_SDC :=
+VARIANT_ENV := OUTLINE=compact CORE_WIDTH=193.536 CORE_HEIGHT=120.96 CHANNEL_TRACK_USE=0.66 \
+	CLOCK_TREE=balanced CLOCK_TREE_REACH=60 PLACE_DENSITY=0.72 PLACE_PADDING="1 0"
+export MODE_SDC_DIR := flow/constraints
+export BUILD_DIR := $(BUILD)
 else
-$(error GRADE is empty or 900, not $(GRADE))
+$(error GRADE is empty or 900 and OUTLINE empty or compact, not $(GRADE)$(OUTLINE))
 endif
+VARIANT := $(or $(GRADE),$(OUTLINE))
+BALANCED_TREE := $(findstring CLOCK_TREE=balanced,$(VARIANT_ENV))
 ORFS_RESULTS := $(ORFS_WORK)/results/asap7/genkwa_itp/base
 ORFS_REPORTS := $(ORFS_WORK)/reports/asap7/genkwa_itp/base
 RUN := flow/scripts/run_stage.sh
 
 # A detailed route takes about 20 GB, so the routes of builds made side by side take turns.
 ROUTE_LOCK := flock build/route.lock
-OPENROAD := env BUILD_DIR=$(BUILD) NUM_CORES=$(NUM_CORES) $(GRADE_ENV) openroad -exit -no_init -threads $(NUM_CORES)
+OPENROAD := env BUILD_DIR=$(BUILD) NUM_CORES=$(NUM_CORES) $(VARIANT_ENV) openroad -exit -no_init -threads $(NUM_CORES)
 
 # The platform sets its own list and would drop an addition made in flow/config.mk.
 DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
 RTL := $(sort $(wildcard rtl/*.v))
 SDC := $(sort $(wildcard flow/constraints/*.sdc))
-COMMON := flow/scripts/common.tcl flow/scripts/libraries.tcl $(SDC) $(GRADE_SDC)
+COMMON := flow/scripts/common.tcl flow/scripts/libraries.tcl $(SDC) $(VARIANT_SDC)
 
 .PHONY: flow synth floorplan taps pdn scan gplace spares stitch place timing picture congestion ir do-synth \
 	cts grt route spef_route eco eco-route-trial final gds spef timing_final clocks_final picture_final reserve \
@@ -50,14 +71,24 @@ COMMON := flow/scripts/common.tcl flow/scripts/libraries.tcl $(SDC) $(GRADE_SDC)
 flow: place timing congestion ir picture timing_final clocks_final picture_final reserve
 
 # Synthesis
+# The compact derivative takes A0's frozen netlist as it is.
+ifeq ($(OUTLINE),compact)
 synth:
-	@$(RUN) synth $(BUILD)/1_synth.v $(RTL) flow/config.mk $(SDC) $(GRADE_SDC) -- \
+	@$(MAKE) --no-print-directory synth OUTLINE=
+	@$(RUN) synth $(BUILD)/1_synth.v build/flow/1_synth.v -- \
+		sh -c 'mkdir -p $(BUILD)/reports && cp build/flow/1_synth.v $(BUILD)/1_synth.v && \
+		cp build/flow/reports/1_synth_stat.txt $(BUILD)/reports/1_synth_stat.txt'
+else
+# The lock keeps a build that takes this netlist from synthesizing it at the same time.
+synth:
+	@mkdir -p $(BUILD) && flock $(BUILD)/synth.lock $(RUN) synth $(BUILD)/1_synth.v $(RTL) flow/config.mk $(SDC) $(VARIANT_SDC) -- \
 		$(MAKE) --no-print-directory do-synth NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE_CELLS)" $(if $(GRADE),GRADE=$(GRADE))
+endif
 
 do-synth:
 	rm -rf $(ORFS_WORK)
 	$(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(ORFS_WORK) \
-		NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE_CELLS)" $(GRADE_SYNTH) synth
+		NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE_CELLS)" $(VARIANT_SYNTH) synth
 	mkdir -p $(BUILD)/reports
 	cp $(ORFS_RESULTS)/1_2_yosys.v $(BUILD)/1_synth.v
 	cp $(ORFS_REPORTS)/synth_stat.txt $(BUILD)/reports/1_synth_stat.txt
@@ -142,7 +173,7 @@ spef_route: route
 
 eco: spef_route
 	@$(RUN) eco $(BUILD)/13_eco.odb $(BUILD)/12_route.odb $(BUILD)/12_route.spef flow/scripts/eco.tcl \
-		flow/scripts/eco_route.tcl $(if $(GRADE),flow/scripts/clock_balance.tcl) $(COMMON) -- \
+		flow/scripts/eco_route.tcl $(if $(BALANCED_TREE),flow/scripts/clock_balance.tcl) $(COMMON) -- \
 		$(OPENROAD) flow/scripts/eco.tcl
 	@grep -E "^eco:" $(BUILD)/logs/eco.log
 

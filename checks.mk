@@ -1,7 +1,7 @@
 # Genkwa-ITP tests and checks
 
-SIGNOFF_CONFIG := signoff/genkwa_itp$(if $(GRADE),_$(GRADE)).toml
-SIGNOFF_TAG := $(if $(GRADE),-$(GRADE))
+SIGNOFF_CONFIG := signoff/genkwa_itp$(if $(VARIANT),_$(VARIANT)).toml
+SIGNOFF_TAG := $(if $(VARIANT),-$(VARIANT))
 SIGNOFF := signoff run $(SIGNOFF_CONFIG)
 SIGNOFF_A1 := signoff run signoff/genkwa_itp_a1.toml
 CHECK_DB ?= $(BUILD)/9_place.odb
@@ -33,28 +33,35 @@ signoff: release-builds
 	wait $$a0 || status=1; \
 	wait $$a1 || status=1; \
 	wait $$g900 || status=1; \
-	cat build/signoff_a0.log build/signoff_a1.log build/signoff_900.log; \
+	$(MAKE) --no-print-directory signoff-run OUTLINE=compact > build/signoff_compact.log 2>&1 || status=1; \
+	cat build/signoff_a0.log build/signoff_a1.log build/signoff_900.log build/signoff_compact.log; \
 	$(MAKE) --no-print-directory checks CHECK_DB=build/flow/final.odb || status=1; \
 	$(MAKE) --no-print-directory check-port-clocks CTS_DB=build/flow/final.odb || status=1; \
 	$(MAKE) --no-print-directory checks-a1 || status=1; \
 	$(MAKE) --no-print-directory checks-grade GRADE=900 CHECK_DB=build/g900/flow/final.odb || status=1; \
+	$(MAKE) --no-print-directory checks-compact OUTLINE=compact CHECK_DB=build/compact/flow/final.odb || status=1; \
 	exit $$status
 
-# Builds of a release: A0 with A1, and the 900 MHz grade, side by side in their own build folders
-# Their detailed routes take turns (ROUTE_LOCK). Each build's output goes to its log in build/, printed at the end.
-.PHONY: release-builds block-builds grade-builds checks-grade
+# Builds of a release: A0 with A1 beside the 900 MHz grade and then the compact, in their own build folders
+# Two builds of eight threads run at a time, and their detailed routes take turns (ROUTE_LOCK). Each
+# build's output goes to its log in build/, printed at the end.
+.PHONY: release-builds block-builds grade-builds compact-builds checks-grade checks-compact
 release-builds:
 	@mkdir -p build; status=0; \
-	$(MAKE) --no-print-directory block-builds GRADE= > build/build_block.log 2>&1 & block=$$!; \
-	$(MAKE) --no-print-directory grade-builds GRADE=900 > build/build_900.log 2>&1 & grade=$$!; \
+	$(MAKE) --no-print-directory block-builds GRADE= OUTLINE= > build/build_block.log 2>&1 & block=$$!; \
+	{ $(MAKE) --no-print-directory grade-builds GRADE=900 OUTLINE= > build/build_900.log 2>&1 || status=1; \
+	  $(MAKE) --no-print-directory compact-builds OUTLINE=compact GRADE= > build/build_compact.log 2>&1 || status=1; \
+	  exit $$status; } & later=$$!; \
 	wait $$block || status=1; \
-	wait $$grade || status=1; \
-	cat build/build_block.log build/build_900.log; \
+	wait $$later || status=1; \
+	cat build/build_block.log build/build_900.log build/build_compact.log; \
 	exit $$status
 
 block-builds: gds timing_final clocks_final reserve picture_final a1 xor handoff
 
 grade-builds: gds timing_final clocks_final picture_final handoff-grade
+
+compact-builds: gds timing_final clocks_final reserve picture_final handoff-compact
 
 # Own checks of a speed grade's final database
 checks-grade:
@@ -64,6 +71,17 @@ checks-grade:
 	done; \
 	$(MAKE) --no-print-directory check-port-clocks CTS_DB=$(CHECK_DB) || status=1; \
 	$(MAKE) --no-print-directory check-clock-tree CLOCK_TREE_DB=$(CHECK_DB) CLOCK_TREE_SPEF=$(BUILD)/final.spef || status=1; \
+	exit $$status
+
+# Own checks of the compact derivative's final database, the A1 reserve included
+checks-compact:
+	@status=0; \
+	for check in check-floorplan check-scan check-spares check-slvt check-x-reset check-scan-shift; do \
+		$(MAKE) --no-print-directory $$check CHECK_DB=$(CHECK_DB) || status=1; \
+	done; \
+	$(MAKE) --no-print-directory check-port-clocks CTS_DB=$(CHECK_DB) || status=1; \
+	$(MAKE) --no-print-directory check-clock-tree CLOCK_TREE_DB=$(CHECK_DB) CLOCK_TREE_SPEF=$(BUILD)/final.spef || status=1; \
+	$(MAKE) --no-print-directory check-reserve || status=1; \
 	exit $$status
 
 # RELEASE=1 applies the release bars, so that one clean `make signoff RELEASE=1` is the release run of
@@ -102,20 +120,40 @@ early: place
 # Own checks
 checks: check-floorplan check-scan check-spares check-slvt check-x-reset check-scan-shift check-a1-metal
 
-# A grade's pins and macros are compared with the 800 MHz block's placed database
-check-floorplan: place $(if $(GRADE),reference-place)
-	env CHECK_DB=$(CHECK_DB) CHECK_PLACED_DB=$(BUILD)/9_place.odb $(if $(GRADE),CHECK_REFERENCE_DB=build/flow/9_place.odb) \
-		$(CHECK_OPENROAD) scripts/check_floorplan.tcl
+# A grade's pins and macros are compared with the 800 MHz block's placed database, and the compact's pins
+# by name, edge and order.
+check-floorplan: place $(if $(VARIANT),reference-place)
+	env CHECK_DB=$(CHECK_DB) CHECK_PLACED_DB=$(BUILD)/9_place.odb $(if $(VARIANT),CHECK_REFERENCE_DB=build/flow/9_place.odb) \
+		$(if $(OUTLINE),CHECK_OUTLINE=$(OUTLINE)) $(CHECK_OPENROAD) scripts/check_floorplan.tcl
 
 .PHONY: reference-place
 reference-place:
-	$(MAKE) --no-print-directory place GRADE=
+	$(MAKE) --no-print-directory place GRADE= OUTLINE=
 
 check-scan: place
 	env CHECK_DB=$(CHECK_DB) $(CHECK_OPENROAD) scripts/check_scan.tcl
 
 check-spares: place
 	env CHECK_DB=$(CHECK_DB) $(CHECK_OPENROAD) scripts/check_spares.tcl
+
+# The spares check on a copy without the groups beside the macro row, as if those row segments were too
+# narrow for a group; the target succeeds only when the check fails on a site beside the macro row.
+.PHONY: check-spares-bad
+check-spares-bad: place
+	mkdir -p build/checks/spares_bad$(SIGNOFF_TAG)
+	env BAD_SOURCE_DB=$(CHECK_DB) BAD_DB=build/checks/spares_bad$(SIGNOFF_TAG)/bad_spares.odb \
+		$(CHECK_OPENROAD) scripts/make_bad_spares.tcl > build/checks/spares_bad$(SIGNOFF_TAG)/make.log 2>&1
+	grep "^removed [0-9]* groups" build/checks/spares_bad$(SIGNOFF_TAG)/make.log
+	@status=0; \
+	env CHECK_DB=build/checks/spares_bad$(SIGNOFF_TAG)/bad_spares.odb $(CHECK_OPENROAD) scripts/check_spares.tcl \
+		> build/checks/spares_bad$(SIGNOFF_TAG)/check.log 2>&1 || status=$$?; \
+	grep -E "^(CHECK|reach:)" build/checks/spares_bad$(SIGNOFF_TAG)/check.log; \
+	if [ $$status -ne 0 ] && grep -q "^CHECK spares FAIL: .*more than 15.0 um from every spare group" build/checks/spares_bad$(SIGNOFF_TAG)/check.log; then \
+		echo "CHECK spares_bad PASS: the check fails on the copy without the groups beside the macro row"; \
+	else \
+		echo "CHECK spares_bad FAIL: the check did not report the unserved sites (exit $$status)"; \
+		exit 1; \
+	fi
 
 check-slvt: place
 	env CHECK_DB=$(CHECK_DB) $(CHECK_OPENROAD) scripts/check_slvt.tcl
@@ -175,9 +213,28 @@ prove-reach:
 	env PROVE_TASKS=reach formal/prove.sh rtl build/formal/reach
 
 # IR feed points of the sign-off configuration, from the power grid
+# Track use in the pin channels and over the macros of a routed database, A0's final.odb unless CHECK_DB is given
+# The compact's channel width is derived from these figures (doc/floorplan.rst, Compact derivative).
+.PHONY: channel-tracks
+channel-tracks:
+	mkdir -p build/checks
+	env CHECK_DB=$(if $(filter command line environment,$(origin CHECK_DB)),$(CHECK_DB),build/flow/final.odb) \
+		openroad -exit -no_init -threads 4 scripts/channel_tracks.tcl > build/checks/channel_tracks.log 2>&1; \
+	status=$$?; grep "^channel_tracks: .*\(summary\|M[3567]:\)\|^CHECK" build/checks/channel_tracks.log; exit $$status
+
+# Each outline has its own file: signoff/genkwa_itp_feed.toml for A0's, _compact_feed.toml for the compact.
+FEED_FILE := signoff/genkwa_itp$(if $(OUTLINE),_$(OUTLINE))_feed.toml
 .PHONY: feed-points
 feed-points: pdn
-	env FEED_DB=$(BUILD)/4_pdn.odb openroad -exit -no_init scripts/feed_points.tcl | grep -E "^(feed_points|sources)"
+	env FEED_DB=$(BUILD)/4_pdn.odb openroad -exit -no_init scripts/feed_points.tcl > $(BUILD)/logs/feed_points.log 2>&1
+	grep "^feed_points:" $(BUILD)/logs/feed_points.log
+	{ echo "# Genkwa-ITP IR feed points of the $(or $(OUTLINE),A0) outline"; \
+	  echo "# The chip grid's landing points on the M9 straps, 50 um apart on each rail."; \
+	  echo "# Generated by scripts/feed_points.tcl from the power grid stage (make feed-points$(if $(OUTLINE), OUTLINE=$(OUTLINE))); do not edit by hand."; \
+	  echo "[power]"; grep "^sources\." $(BUILD)/logs/feed_points.log; } > $(FEED_FILE).new
+	test $$(grep -c "^sources\." $(FEED_FILE).new) -eq 2
+	mv $(FEED_FILE).new $(FEED_FILE)
+	git diff --stat -- $(FEED_FILE)
 
 # Core clock skew and insertion delay at SS and FF, on 10_cts.odb unless CLOCK_TREE_DB names a database
 # CLOCK_TREE_SPEF gives its parasitics (estimated from the placement without one), CLOCK_TREE_OFFSET_GROUPS

@@ -1,4 +1,4 @@
-# Genkwa-ITP hand-off views of A0 and A1
+# Genkwa-ITP hand-off views
 
 RUN ?= flow/scripts/run_stage.sh
 HANDOFF := build/handoff
@@ -13,7 +13,7 @@ A1_BUILD ?= build/a1
 XOR ?= build/xor
 ECO_FILES = $(sort $(wildcard eco/*.tcl eco/*.patch))
 
-.PHONY: handoff handoff-a0 handoff-a1 handoff-grade
+.PHONY: handoff handoff-a0 handoff-a1 handoff-grade handoff-compact
 
 # Check that A1 is built
 # A1 is made elsewhere into build/a1, so its absence stops the target before anything runs.
@@ -86,3 +86,9 @@ handoff-grade:
 	$(if $(GRADE),,$(error handoff-grade needs GRADE))
 	$(call handoff_views,$(BUILD),g$(GRADE))
 	$(call handoff_complete,g$(GRADE),$(HANDOFF_VIEWS))
+
+# Views of the compact derivative, made with OUTLINE=compact
+handoff-compact:
+	$(if $(filter compact,$(OUTLINE)),,$(error handoff-compact needs OUTLINE=compact))
+	$(call handoff_views,$(BUILD),compact)
+	$(call handoff_complete,compact,$(HANDOFF_VIEWS))

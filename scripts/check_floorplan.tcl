@@ -42,9 +42,14 @@ run_check floorplan {
     } else {
         set used [utilization $block]
     }
-    puts [format "utilization: %.2f%% of the core (target 48 +-2)" $used]
-    if {abs($used - 48.0) > 2.0} {
-        fault [format "starting utilization %.2f%% is outside 46%% to 50%%" $used]
+    # The compact derivative's outline is its own target: 66% by the sizing rule that gives A0 48%.
+    set compact [expr {[info exists ::env(CHECK_OUTLINE)] && $::env(CHECK_OUTLINE) eq "compact"}]
+    set target [expr {$compact ? 66.0 : 48.0}]
+    set tolerance [expr {$compact ? 3.0 : 2.0}]
+    puts [format "utilization: %.2f%% of the core (target %.0f +-%.0f)" $used $target $tolerance]
+    if {abs($used - $target) > $tolerance} {
+        fault [format "starting utilization %.2f%% is outside %.0f%% to %.0f%%" $used \
+            [expr {$target - $tolerance}] [expr {$target + $tolerance}]]
     }
 
     # Check the core shape
@@ -241,6 +246,37 @@ run_check floorplan {
     }
     puts "pins: [llength [$block getBTerms]] ports, $sides"
 
+    # Check that the compact's fill output stands over the two macros beside the bank boundary
+    if {$compact} {
+        set crossing_lx [$core xMax]
+        set crossing_ux [$core xMin]
+        set bank0_ux [$core xMin]
+        set bank1_lx [$core xMax]
+        foreach inst $macros {
+            set box [$inst getBBox]
+            if {[string match u_bank0/* [$inst getName]] && [$box xMax] > $bank0_ux} {
+                set bank0_ux [$box xMax]
+                set crossing_lx [$box xMin]
+            }
+            if {[string match u_bank1/* [$inst getName]] && [$box xMin] < $bank1_lx} {
+                set bank1_lx [$box xMin]
+                set crossing_ux [$box xMax]
+            }
+        }
+        set outside 0
+        foreach bterm [$block getBTerms] {
+            if {![string match fill_out* [$bterm getName]]} continue
+            set box [[lindex [$bterm getBPins] 0] getBBox]
+            if {[$box xMin] < $crossing_lx || [$box xMax] > $crossing_ux} {
+                if {[incr outside] <= 5} {
+                    fault "port [$bterm getName] is not over the two macros beside the bank boundary"
+                }
+            }
+        }
+        puts [format "crossing: fill outputs over %.3f to %.3f um, %d outside" \
+            [microns $block $crossing_lx] [microns $block $crossing_ux] $outside]
+    }
+
     # Compare pins and macros with a reference block
     # A speed grade keeps the 800 MHz block's pin placement and macro row, so each port's pin shapes and
     # each macro's place and orientation must equal those of the reference database.
@@ -262,7 +298,57 @@ run_check floorplan {
         }
         set compared 0
         set moved_pins 0
-        foreach bterm [$reference getBTerms] {
+
+        # Compare the compact's pins by edge, layer and order along the edge
+        # Its edges are shorter, so the spans scale and the shapes cannot match. The south edge's scan pins
+        # (M7) spread over the whole width and the rest (M5) keep their own spans, so the order is taken on
+        # each layer of an edge.
+        proc pin_order {block} {
+            set die [$block getDieArea]
+            set edges {}
+            foreach bterm [$block getBTerms] {
+                if {[$bterm getSigType] in {POWER GROUND}} continue
+                set box [[lindex [$bterm getBPins] 0] getBBox]
+                set layer [[[lindex [[lindex [$bterm getBPins] 0] getBoxes] 0] getTechLayer] getName]
+                if {[$box xMin] == [$die xMin]} {
+                    dict lappend edges "west $layer" [list [$box yMin] [$bterm getName]]
+                } elseif {[$box xMax] == [$die xMax]} {
+                    dict lappend edges "east $layer" [list [$box yMin] [$bterm getName]]
+                } elseif {[$box yMin] == [$die yMin]} {
+                    dict lappend edges "south $layer" [list [$box xMin] [$bterm getName]]
+                } elseif {[$box yMax] == [$die yMax]} {
+                    dict lappend edges "north $layer" [list [$box xMin] [$bterm getName]]
+                } else {
+                    dict lappend edges "inside $layer" [list 0 [$bterm getName]]
+                }
+            }
+            set order {}
+            foreach edge [lsort [dict keys $edges]] {
+                dict set order $edge [lmap entry [lsort -integer -index 0 [dict get $edges $edge]] {lindex $entry 1}]
+            }
+            return $order
+        }
+        if {$compact} {
+            set own_order [pin_order $block]
+            set reference_order [pin_order $reference]
+            foreach edge [lsort -unique [concat [dict keys $own_order] [dict keys $reference_order]]] {
+                set own_pins [expr {[dict exists $own_order $edge] ? [dict get $own_order $edge] : {}}]
+                set reference_pins [expr {[dict exists $reference_order $edge] ? [dict get $reference_order $edge] : {}}]
+                incr compared [llength $reference_pins]
+                if {$own_pins ne $reference_pins} {
+                    set first 0
+                    while {[lindex $own_pins $first] eq [lindex $reference_pins $first]} {
+                        incr first
+                    }
+                    incr moved_pins
+                    fault "$edge edge: [llength $own_pins] pins against [llength $reference_pins] in the reference,\
+                        first difference at position $first: [lindex $own_pins $first] against [lindex $reference_pins $first]"
+                } else {
+                    puts "pins: $edge edge, [llength $own_pins] ports in the reference's order"
+                }
+            }
+        }
+        foreach bterm [expr {$compact ? {} : [$reference getBTerms]}] {
             set own [$block findBTerm [$bterm getName]]
             if {$own eq "NULL"} {
                 fault "port [$bterm getName] of the reference is missing"
@@ -281,16 +367,35 @@ run_check floorplan {
         set moved_macros 0
         foreach inst $macros {
             set other [$reference findInst [$inst getName]]
-            if {$other eq "NULL" || [$other getOrient] ne [$inst getOrient] || [$other getLocation] ne [$inst getLocation]} {
+            if {$other eq "NULL" || [$other getOrient] ne [$inst getOrient] \
+                || (!$compact && [$other getLocation] ne [$inst getLocation])} {
                 incr moved_macros
                 fault "macro [$inst getName] is not placed as in the reference"
             }
         }
-        set own_die [$block getDieArea]
-        set reference_die [$reference getDieArea]
-        if {[list [$own_die xMin] [$own_die yMin] [$own_die xMax] [$own_die yMax]] ne \
-            [list [$reference_die xMin] [$reference_die yMin] [$reference_die xMax] [$reference_die yMax]]} {
-            fault "die area differs from the reference"
+
+        # Compare the compact's macro order from west to east
+        proc macro_order {block} {
+            set entries {}
+            foreach inst [$block getInsts] {
+                if {[[$inst getMaster] isBlock]} {
+                    lappend entries [list [lindex [$inst getLocation] 0] [$inst getName]]
+                }
+            }
+            return [lmap entry [lsort -integer -index 0 $entries] {lindex $entry 1}]
+        }
+        if {$compact} {
+            if {[macro_order $block] ne [macro_order $reference]} {
+                incr moved_macros
+                fault "macro order [macro_order $block] differs from the reference's [macro_order $reference]"
+            }
+        } else {
+            set own_die [$block getDieArea]
+            set reference_die [$reference getDieArea]
+            if {[list [$own_die xMin] [$own_die yMin] [$own_die xMax] [$own_die yMax]] ne \
+                [list [$reference_die xMin] [$reference_die yMin] [$reference_die xMax] [$reference_die yMax]]} {
+                fault "die area differs from the reference"
+            }
         }
         puts "reference: $compared ports compared with $::env(CHECK_REFERENCE_DB), $moved_pins differ,\
             [llength $macros] macros, $moved_macros moved"

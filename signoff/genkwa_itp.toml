@@ -1,4 +1,4 @@
-include = ["signoff/genkwa_itp.limits.toml", "signoff/genkwa_itp_common.toml"]
+include = ["signoff/genkwa_itp.limits.toml", "signoff/genkwa_itp_common.toml", "signoff/genkwa_itp_feed.toml"]
 design = "design.json"
 patience = 4
 

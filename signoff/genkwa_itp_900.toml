@@ -1,4 +1,4 @@
-include = ["signoff/genkwa_itp_900.limits.toml", "signoff/genkwa_itp_common.toml"]
+include = ["signoff/genkwa_itp_900.limits.toml", "signoff/genkwa_itp_common.toml", "signoff/genkwa_itp_feed.toml"]
 name = "genkwa_itp-900"
 design = "grade/900/design.json"
 patience = 4

@@ -1,4 +1,4 @@
-include = ["signoff/genkwa_itp.limits.toml", "signoff/genkwa_itp_common.toml"]
+include = ["signoff/genkwa_itp.limits.toml", "signoff/genkwa_itp_common.toml", "signoff/genkwa_itp_feed.toml"]
 name = "genkwa_itp-a1"
 design = "eco/a1_design.json"
 patience = 4

@@ -1,4 +1,4 @@
-# Genkwa-ITP: balance the routed core clock tree by cell flavour (900 MHz grade)
+# Genkwa-ITP: balance the routed core clock tree by cell flavour
 #
 # Sourced by eco.tcl on the routed block with its extracted wires read at SS and FF. The tree stage
 # balances on wires estimated from the placement, and routing moved the groups of run r13 by 4 to 29 ps

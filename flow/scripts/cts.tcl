@@ -7,7 +7,7 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set cells_before [llength [$block getInsts]]
-set grade_900 [expr {[info exists ::env(GRADE)] && $::env(GRADE) eq "900"}]
+set balanced_tree [expr {[info exists ::env(CLOCK_TREE)] && $::env(CLOCK_TREE) eq "balanced"}]
 
 # Take the SRAM clock pins off the tree
 # The builder would give the SRAMs a macro tree of their own, clocked well ahead of the flops, so they
@@ -82,7 +82,7 @@ proc nearest_branch {leaves x y} {
     return [list $best $best_distance]
 }
 
-if {$grade_900} {
+if {$balanced_tree} {
     # Find the leaf buffers and their parents
     set leaf_buffers {}
     foreach inst [$block getInsts] {
@@ -259,6 +259,12 @@ if {$grade_900} {
     set window 30.0
     set margin 3.0
 
+    # A bypass may take the groups below it under the window by this much, to be delayed again below
+    # (CLOCK_TREE_REACH, ps). The compact's tree hangs every free register branch under one chain of the
+    # builder's delay buffers, with branches up the channels 50 ps later than the rest, so no buffer of the
+    # chain could go without it. SRAMs, which take their delay at their own pin, then limit no bypass.
+    set reach [expr {[info exists ::env(CLOCK_TREE_REACH)] ? $::env(CLOCK_TREE_REACH) : 0.0}]
+
     # Gather the groups
     set groups {}
     foreach inst [$block getInsts] {
@@ -319,7 +325,8 @@ if {$grade_900} {
             set fits 1
             dict for {name group} $groups {
                 if {$buffer ni [delay_buffers_above [lindex $group 0]]} continue
-                if {[lindex [dict get $ranges $name] 1] - $gain < $top - $window} {
+                if {$reach > 0 && [[[[lindex $group 0] getInst] getMaster] isBlock]} continue
+                if {[lindex [dict get $ranges $name] 1] - $gain < $top - $window - $reach} {
                     set fits 0
                     break
                 }
@@ -366,27 +373,41 @@ if {$grade_900} {
         set added {}
         while {$need >= 3.0} {
             set before [get_property $pin arrival_max_rise]
-            insert_buffer -buffer_cell [lindex $sizes 0] -load_pins [list $pin] -location [centre $iterm] \
-                -buffer_name clkbuf_balance_$balance_buffers -net_name clknet_balance_$balance_buffers
-            set buffer [[driver_of [$iterm getNet]] getName]
-            set best_error 1e9
-            foreach size $sizes {
-                replace_cell $buffer $size
-                set shift [expr {[get_property $pin arrival_max_rise] - $before}]
-                set error [expr {$need > 30.0 && !$late_end ? -$shift : abs($need - $shift)}]
-                if {$shift - $need > ($late_end ? $margin : $highest - $lowest)} {
-                    set error [expr {$error + 100.0}]
-                }
-                if {$error < $best_error} {
-                    set best_size $size
-                    set best_error $error
-                    set best_shift $shift
-                }
+
+            # Try the buffer at the group's input first
+            # A group at the end of a long wire gains nothing there, because the buffer takes the wire's load
+            # off the group's input, so with a reach the buffer is then tried beside the wire's driver.
+            set locations [list [centre $iterm]]
+            set upstream [driver_of [$iterm getNet]]
+            if {$reach > 0 && $upstream ne ""} {
+                lappend locations [centre $upstream]
             }
-            if {$best_error >= $need || $best_shift < 3.0} {
+            set placed 0
+            foreach location $locations {
+                insert_buffer -buffer_cell [lindex $sizes 0] -load_pins [list $pin] -location $location \
+                    -buffer_name clkbuf_balance_$balance_buffers -net_name clknet_balance_$balance_buffers
+                set buffer [[driver_of [$iterm getNet]] getName]
+                set best_error 1e9
+                foreach size $sizes {
+                    replace_cell $buffer $size
+                    set shift [expr {[get_property $pin arrival_max_rise] - $before}]
+                    set error [expr {$need > 30.0 && !$late_end ? -$shift : abs($need - $shift)}]
+                    if {$shift - $need > ($late_end ? $margin : $highest - $lowest)} {
+                        set error [expr {$error + 100.0}]
+                    }
+                    if {$error < $best_error} {
+                        set best_size $size
+                        set best_error $error
+                        set best_shift $shift
+                    }
+                }
+                if {$best_error < $need && $best_shift >= 3.0} {
+                    set placed 1
+                    break
+                }
                 remove_buffers [get_cells $buffer]
-                break
             }
+            if {!$placed} break
             replace_cell $buffer $best_size
             incr balance_buffers
             lappend added [regsub {_ASAP7_75t_SL} $best_size {}]

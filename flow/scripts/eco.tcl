@@ -76,9 +76,9 @@ set block [ord::get_db_block]
 set swaps 0
 set kept_swaps {}
 
-# The 900 MHz grade's tree is trimmed on the extracted wires first, so that the hold swaps see its
-# final arrivals (flow/scripts/clock_balance.tcl).
-if {[info exists ::env(GRADE)] && $::env(GRADE) eq "900"} {
+# A balanced tree (the 900 MHz grade, the compact) is trimmed on the extracted wires first, so that the
+# hold swaps see its final arrivals (flow/scripts/clock_balance.tcl).
+if {[info exists ::env(CLOCK_TREE)] && $::env(CLOCK_TREE) eq "balanced"} {
     source flow/scripts/clock_balance.tcl
     foreach swap $cb_swaps {
         incr swaps

@@ -81,6 +81,16 @@ while 1 {
     if {$width * $height >= $core_area} break
     set height [expr {$height + $grid_step}]
 }
+
+# A derivative outline is given whole, on the same grid
+if {[info exists ::env(CORE_WIDTH)]} {
+    set width $::env(CORE_WIDTH)
+    set height $::env(CORE_HEIGHT)
+    if {abs($width / 0.432 - round($width / 0.432)) > 1e-6 || abs($height / $grid_step - round($height / $grid_step)) > 1e-6} {
+        error "core $width x $height um is not whole sites by whole 2.16 um steps"
+    }
+    set taps [expr {($height / $row_height) * (ceil($width / $tap_distance) + 2)}]
+}
 set planned [expr {($cell_area / (1 - $spare_fraction) + $taps * $tap_area + $macro_area) / ($width * $height)}]
 puts [format "floorplan: core %.2f x %.2f um (ratio %.3f), planned utilization %.1f%% with %.0f taps" \
     $width $height [expr {$width / $height}] [expr {100 * $planned}] $taps]
@@ -148,7 +158,8 @@ foreach bank {0 1} {
 # Size the pin channels
 # Each channel carries the live nets of its two macros south on M3, M5 and M7, and half of those tracks are
 # planned for them so that the rest is left to the grid, the clock and the hold buffers at the SRAM inputs.
-set track_usage 0.5
+# A derivative sets the share from the released block's routed channels (CHANNEL_TRACK_USE).
+set track_usage [expr {[info exists ::env(CHANNEL_TRACK_USE)] ? $::env(CHANNEL_TRACK_USE) : 0.5}]
 set channel_nets 0
 dict for {bank bank_pairs} $pairs {
     foreach pair $bank_pairs {
@@ -164,8 +175,15 @@ set channel_width [expr {ceil($channel_nets / $channel_tracks / $site_width) * $
 set fill_pins [lsort -dictionary [lmap bterm [$block getBTerms] {
     expr {[string match fill_out* [$bterm getName]] ? [$bterm getName] : [continue]}
 }]]
-set corridor_tracks [expr {$track_usage * (1 / 0.048 + 1 / 0.064)}]
+set corridor_tracks [expr {0.5 * (1 / 0.048 + 1 / 0.064)}]
 set corridor_width [expr {ceil([llength $fill_pins] / $corridor_tracks / $site_width) * $site_width}]
+
+# The compact outline has no room for the corridor, so the fill bus crosses over the two macros beside
+# the bank boundary on M5 and M7, which the macros leave free.
+set compact [expr {[info exists ::env(OUTLINE)] && $::env(OUTLINE) eq "compact"}]
+if {$compact} {
+    set corridor_width 0.0
+}
 puts [format "floorplan: pin channel %d nets, %.3f um; corridor %d nets, %.3f um" \
     $channel_nets $channel_width [llength $fill_pins] $corridor_width]
 
@@ -176,9 +194,9 @@ set macro_width [microns [$macro_master getWidth]]
 set macro_height [microns [$macro_master getHeight]]
 set macro_y [expr {$core_uy - $macro_height}]
 set center [expr {$core_lx + round(($width / 2 - $corridor_width / 2) / $site_width) * $site_width}]
+set bank_width [expr {4 * $macro_width + 2 * $channel_width}]
 set corridor_lx $center
 set corridor_ux [expr {$corridor_lx + $corridor_width}]
-set bank_width [expr {4 * $macro_width + 2 * $channel_width}]
 set bank_x [dict create 0 [expr {$corridor_lx - $bank_width}] 1 $corridor_ux]
 set channels {}
 dict for {bank bank_pairs} $pairs {
@@ -199,7 +217,11 @@ check_macros
 
 # Keep logic out of the channels and the corridor
 # The soft blockages leave room for buffers there while global placement keeps the other cells out.
-foreach span [concat $channels [list [list $corridor_lx $corridor_ux]]] {
+set spans $channels
+if {!$compact} {
+    lappend spans [list $corridor_lx $corridor_ux]
+}
+foreach span $spans {
     lassign $span lx ux
     create_blockage -region [list $lx $macro_y $ux $core_uy] -soft
 }
@@ -259,7 +281,15 @@ spread_pins [interface_ports lookup*] west $strip_top $strip_bottom {M4}
 spread_pins [interface_ports resolve*] east $strip_top $strip_bottom {M4}
 
 # Fill output in the corridor, on alternate M5 and M7 tracks
-spread_pins $fill_pins north [expr {$corridor_lx + 0.2}] [expr {$corridor_ux - 0.2}] {M5 M7}
+# The compact's fill output stands over the two macros of the crossing.
+set fill_lx $corridor_lx
+set fill_ux $corridor_ux
+if {$compact} {
+    set fill_lx [expr {$corridor_lx - $macro_width}]
+    set fill_ux [expr {$corridor_ux + $macro_width}]
+}
+spread_pins $fill_pins north [expr {$fill_lx + 0.2}] [expr {$fill_ux - 0.2}] {M5 M7}
+puts [format "floorplan: %d fill outputs over %.3f to %.3f um" [llength $fill_pins] $fill_lx $fill_ux]
 
 # South edge: clocks and resets beside the fill input under the corridor, then the AHB-Lite slave.
 set fill_inputs [interface_ports fill_in*]

@@ -85,7 +85,10 @@ source flow/scripts/fanout_tree.tcl
 hold_fanout_nets 32
 
 # Spread the cells over the free rows at a little above their mean density
-global_placement -timing_driven -density 0.60 -pad_left 1 -pad_right 1
+# The compact's strip is filled far more densely, so its density and padding come from the setting.
+set density [expr {[info exists ::env(PLACE_DENSITY)] ? $::env(PLACE_DENSITY) : 0.60}]
+set padding [expr {[info exists ::env(PLACE_PADDING)] ? $::env(PLACE_PADDING) : {1 1}}]
+global_placement -timing_driven -density $density -pad_left [lindex $padding 0] -pad_right [lindex $padding 1]
 
 # The held nets take their trees in the placement stage; spare flops join scan_en before that.
 release_fanout_nets
