@@ -9,9 +9,11 @@ below the row holds the lookup ports on the west, the bank logic under the
 macros, the fill stage at the foot of the corridor, the event counters and
 the AHB-Lite slave at the south centre, and the resolution queues on the east.
 
-The numbers up to placement come from one run of ``make flow`` on the RTL
-whose files hash to ``d707adcf`` (``sha256sum rtl/*.v | sha256sum``). It is
-called the reference run below. The clock tree, routing and final timing
+The synthesis and outline figures are those of the frozen netlist at queue
+depth 20, from runs r03 and r18. The other numbers up to placement come from
+an earlier run of ``make flow`` at queue depth 12 (run r02) on the RTL whose
+files hash to ``d707adcf`` (``sha256sum rtl/*.v | sha256sum``). It is called
+the reference run below. The clock tree, routing and final timing
 figures come from a later run on the RTL that hashes to ``2c775c83``, called
 the layout run. Figures marked run r08 come from the rebuild of the frozen
 RTL at commit ``0a7976a`` (r08a) and ``b14665e`` (r08b, after the slew swap
@@ -70,31 +72,37 @@ Synthesis runs at the slow corner (``CORNER = WC``) with ``ASAP7_USE_VT =
 LVT RVT SLVT``. The first Vt listed gives the flops, clock buffers, ties, taps
 and hold buffers, so the flops and the clock tree are LVT and keep their
 clock-to-output and insertion delay low. SLVT comes last and is left to ABC
-for the critical logic. It ends at 16.3% of the placed cells, below the 25%
-cap. The stock adder map and Yosys's own ABC pass are turned off
-(``ADDER_MAP_FILE`` empty, ``SYNTH_ARGS = -noabc``), because the event
-counters, queue pointers and arbiters are carry logic at 800 MHz, where that
-map is known to be slow on this platform. ``DFFHQx4`` is given as do-not-use
+for the critical logic. It ends at 19.4% of the placed standard cells of the
+frozen netlist (run r03), below the 25% cap. The stock adder map and Yosys's
+own ABC pass are turned off (``ADDER_MAP_FILE`` empty,
+``SYNTH_ARGS = -noabc``), because the event counters, queue pointers and
+arbiters are carry logic at 800 MHz, where that map is known to be slow on
+this platform. ``DFFHQx4`` is given as do-not-use
 on make's command line, since the platform's own list would override
 ``flow/config.mk`` and Yosys otherwise maps every flop to a cell with no scan
 twin. Synthesis is hierarchical with every module kept, so each cell name
 starts with its instance path (``u_bank0/...``), which the layout scripts use
 to find the macros and the fill stage.
 
-The reference run gives the netlist below.
+The frozen netlist is the one synthesized at queue depth 20. Run r03 placed
+it first, and the release 1.1.1 build (run r18) synthesized the same netlist
+again. Its floorplan stage measures it as below.
 
-===================================== ===========
-Item                                  Value
-===================================== ===========
-Standard cells                        18,931
-Of which buffers and ties             1,346 and 6
-Standard cells without them           17,579
-Flops                                 5,232
-Standard cell area (LEF)              3,001.8 um2
-Standard cell area with scan flops    3,383.2 um2
-Macros                                8 (11,235.8 um2)
-===================================== ===========
+===================================== ================= ===========
+Item                                  Value             Run
+===================================== ================= ===========
+Cells, macros included                21,047            r03, r18
+Standard cells                        21,039            r18
+Of which buffers and ties             1,502 and 6       r18
+Standard cells without them           19,531            r18
+Flops                                 6,356             r18
+Standard cell area (LEF)              3,457.0 um2       r18
+Standard cell area with scan flops    3,920.3 um2       r18
+Macros                                8 (11,235.8 um2)  r18
+===================================== ================= ===========
 
+The floorplan stage prints every figure of the table but the area without
+scan flops, which is the cell list of the synthesis report taken at LEF size.
 Note that the netlist is less than half the 48,000 cells first estimated for
 the block.
 
@@ -108,14 +116,14 @@ end cap at each row end, which the floorplan estimates from the outline
 itself.
 
 ==================================== ==============
-Term                                 Area
+Term (run r18)                       Area
 ==================================== ==============
-Cells with scan flops                3,383.2 um2
-Spares (4% of the total)             141.0 um2
-Taps (5,680 at 0.029 um2)            165.6 um2
+Cells with scan flops                3,920.3 um2
+Spares (4% of the total)             163.3 um2
+Taps (6,315 at 0.029 um2)            184.1 um2
 Macros                               11,235.8 um2
-Sum                                  14,925.6 um2
-Core at 48%                          31,095 um2
+Sum                                  15,503.6 um2
+Core at 48%                          32,299 um2
 ==================================== ==============
 
 The core height is a whole number of 2.16 um steps. A step is eight rows, and
@@ -124,15 +132,21 @@ tracks. The width is the nearest multiple of 0.432 um (a whole number of sites
 and of M5 tracks) to 1.6 times the height, and the floorplan takes the first
 height whose core is large enough.
 
-================= ==================================
+================= ===================================================
 Item              Value
-================= ==================================
-Core              224.64 x 140.40 um, 31,539 um2
+================= ===================================================
+Core              228.096 x 142.56 um, 32,517 um2 (run r18)
 Aspect ratio      1.600
-Die               228.96 x 144.72 um (2.16 um margin)
-Planned use       47.3%
-Placed use        48.0% (after port buffers and repair)
-================= ==================================
+Die               232.416 x 146.88 um (2.16 um margin)
+Planned use       47.7% (run r18)
+Taps placed       5,833 cells, 170.1 um2 (run r18)
+Placed use        48.28% (run r03, after port buffers and repair)
+================= ===================================================
+
+This is the outline that the requirements set for A0, which A1 and the
+900 MHz grade keep. The compact derivative has an outline of its own (see
+*Compact derivative*). An earlier run at queue depth 12 (run r02) had
+18,931 cells and a 224.64 by 140.40 um core at 47.3% planned use.
 
 Macro row, channels and corridor
 --------------------------------
@@ -158,7 +172,7 @@ Corridor   289  20.8 + 15.6 on M5, M7 (18.2)             15.876 um
 ========== ==== ======================================= ==============
 
 Widths are rounded up to whole sites. The row is 8 x 16.72 + 4 x 13.716 +
-15.876 = 204.5 um wide and is centred on the corridor, which leaves 10.07 um
+15.876 = 204.5 um wide and is centred on the corridor, which leaves 11.80 um
 of rows at each end. Soft blockages cover the channels and the corridor over
 the full macro height, so global placement keeps logic out while the
 legalizer can still put buffers there.
@@ -824,6 +838,276 @@ logic, they would be 283 to 327 ps and 65 to 75 ps. As an estimate, the bank
 read would then lose 44 to 87 ps more and the SRAM address 15 to 25 ps more,
 which would put the release 1.0 layout at -75 to -118 ps and -31 to -41 ps at
 1.111 ns.
+
+Compact derivative
+------------------
+
+The compact derivative (*Genkwa-ITP specification*, *Compact derivative*)
+places the frozen netlist of A0 in a 193.536 x 120.96 um core inside a
+197.856 x 125.28 um die. You build it by giving ``OUTLINE=compact`` to make,
+which builds in ``build/compact/flow``, takes the netlist of A0 as it is, and
+sets the outline and the settings named below. Its floorplan is derived from
+the released one. The macro row keeps its order, orientations and pairing,
+the pin channels are narrowed to what the routed channels of A0 use, and the
+fill bus crosses over two macros in place of the corridor.
+
+Figures of run r18 come from the release 1.1.1 build, whose routed A0
+database is the one measured here. Run r19 measured those channels for the
+compact and placed the compact as a trial. The compact has not been routed
+yet.
+Its channel and pin figures rest on the wires of A0, and its routed timing
+and IR drop are not known.
+
+Pin channels
+~~~~~~~~~~~~
+
+One rule sizes the channels of both outlines:
+
+.. code-block:: none
+
+   width = ceil(nets / (share x (1/0.036 + 1/0.048 + 1/0.064)) / 0.054) x 0.054
+
+The three terms are the tracks per um of M3, M5 and M7, and share is the
+part of those tracks planned for the nets of the channel. For nets the
+floorplan takes its own count of the live nets of a way's two macros, 439.
+A0 plans a share of 0.5, which gives 13.716 um. The compact plans 0.66
+(``CHANNEL_TRACK_USE=0.66``), which gives 10.368 um. Each channel is
+3.348 um narrower than in A0.
+
+The share comes from the routed channels of A0. ``scripts/channel_tracks.tcl``
+reads the routed A0 database of run r18 and counts, on each vertical layer of
+each channel, the free tracks (those that no power shape or macro
+obstruction blocks) and the wires that cross each cut line, one every 1 um
+from the macro bottom to the core top. By its count each channel carries 441
+live nets. The peak is the most wires on one cut line, and nearly every peak
+lies on the cut line at the macro bottom.
+
+================ ================= ================= ================ ==================
+Channel, run r18 M3 peak / free    M5 peak / free    M7 peak / free   M3, M5 and M7
+                                                                      (sum of peaks)
+================ ================= ================= ================ ==================
+1                123 / 364 (0.338) 86 / 272 (0.316)  7 / 195 (0.036)  216 / 831 (0.260)
+2                160 / 364 (0.440) 44 / 266 (0.165)  5 / 176 (0.028)  209 / 806 (0.259)
+3                129 / 367 (0.351) 47 / 266 (0.177)  5 / 196 (0.026)  181 / 829 (0.218)
+4                116 / 363 (0.320) 84 / 272 (0.309)  8 / 184 (0.043)  208 / 819 (0.254)
+================ ================= ================= ================ ==================
+
+The three layers together use at most 0.260 of their free tracks (channel 1),
+and by layer M3 at most 0.440 (channel 2), M5 0.316 (channel 1) and M7 0.043
+(channel 4). M6, which runs across the macros, peaks at 414 of 1,121 free
+tracks (0.369), over ``u_bank0/u_way0_a/u_ram``.
+
+M3 binds. At 10.368 um a channel has about 288 M3 tracks, of which about 16
+lie under straps. The 160 M3 wires of channel 2 would fill about 0.59 of the
+free ones, and the three layers together about 0.37. These fills count the
+wires of A0 against the tracks of the compact and are estimates until the
+compact is routed.
+
+Macro row
+~~~~~~~~~
+
+The eight macros keep the order, the orientations (the A macro ``MY``, the B
+macro ``R0``) and the pairing of A0. Without a corridor the row is
+8 x 16.72 + 4 x 10.368 = 175.232 um wide. It is centred, which leaves
+9.152 um at each core end, or 7.152 um of rows after the 2 um tap halo. That
+is wider than a spare group, which is packed 3 um wide, so no row segment
+beside the macro row is left that a spare group cannot serve.
+
+=========================== =========== ========== =======================
+Macro (run r19)             Orientation x (um)     Channel to the east
+=========================== =========== ========== =======================
+``u_bank0/u_way0_a/u_ram``  MY          11.312     28.032 to 38.400 um
+``u_bank0/u_way0_b/u_ram``  R0          38.400
+``u_bank0/u_way1_a/u_ram``  MY          55.120     71.840 to 82.208 um
+``u_bank0/u_way1_b/u_ram``  R0          82.208
+``u_bank1/u_way0_a/u_ram``  MY          98.928     115.648 to 126.016 um
+``u_bank1/u_way0_b/u_ram``  R0          126.016
+``u_bank1/u_way1_a/u_ram``  MY          142.736    159.456 to 169.824 um
+``u_bank1/u_way1_b/u_ram``  R0          169.824
+=========================== =========== ========== =======================
+
+Every macro stands at y 39.12 um, flush with the core top at 123.12 um.
+
+Fill bus crossing
+~~~~~~~~~~~~~~~~~
+
+The compact has no corridor. The 289 fill_out wires cross on M5 and M7 over
+the two macros beside the bank boundary, ``u_bank0/u_way1_b/u_ram`` and
+``u_bank1/u_way0_a/u_ram`` (x 82.208 to 115.648 um). The abstract of the
+macro obstructs M1 to M4 only, which ``scripts/channel_tracks.tcl`` confirms
+from the master. Over these two macros A0 has 326 free M5 tracks of 348 on
+each, and 242 and 241 free M7 tracks of 261 (run r18). That gives about 652
+M5 and 483 M7 tracks for 145 M5 and 144 M7 fill_out pins.
+
+The fill flops stand at the foot of the row under the crossing. The gplace
+stage of run r19 set the 289 bits of the fill stage in 20 columns of 15 rows
+below 36.990 um.
+
+From the fill flops at the foot (about 36 um) to the north die edge
+(125.28 um), each fill output runs about 88 um of M5 or M7 over the macros,
+where no buffer can stand. On M5 that is roughly 1.7 kOhm and 15 fF, which
+with its driver at SS gives an estimated 150 ps against the 500 ps output
+budget. At placement (run r19) the fill output half kept +486.7 ps, where A0
+placed kept +527.7 ps (run r10).
+
+Logic strip
+~~~~~~~~~~~
+
+The logic strip below the macro row is 36.96 um tall (2.16 to 39.12 um). Its
+rows were measured on the taps-stage database of run r19, after the tap halo
+has cut them, as the sum of the bounding boxes of the rows. Under the macros
+the halo ends the rows at 36.990 um. In the channels and at the core ends the
+rows go on up to the core top, and a row counts to the strip when it starts
+below 39.12 um. The taps are counted by the row they stand in.
+
+================================== ====== ============= ================
+Rows (run r19, taps stage)         Rows   Area          Taps
+================================== ====== ============= ================
+Strip, below the macro row         177    6,826.2 um2   812, 23.7 um2
+Four channels, above the strip     1,244  2,122.1 um2   2,488, 72.6 um2
+Two core ends, above the strip     622    1,197.0 um2   1,244, 36.3 um2
+All rows                           2,043  10,145.4 um2  4,544, 132.5 um2
+================================== ====== ============= ================
+
+Every tap is a ``TAPCELL_ASAP7_75t_L``, which also serves as the end cap of a
+row. The rows above the strip hold their two end caps each and no other tap.
+The strip therefore holds 354 end caps and all 458 taps within rows.
+
+Finding C4 of the compact plan's review asks that the budget of the strip
+count the taps and the rows that the halo removes. Counted that way, the
+strip has 6,826.2 um2 of rows (the compact plan estimated about 6,830 um2)
+with 23.7 um2 of taps.
+
+=========================================== ==================== ===============
+Strip fill                                  Cells without taps   Fill of the
+                                                                 strip's rows
+=========================================== ==================== ===============
+At placement (run r19)                      4,254.5 um2          62.7%
+At sign-off size (A0, runs r10 and r18)     4,693.2 um2          69.1%
+=========================================== ==================== ===============
+
+Each fill is the cells and the 23.7 um2 of taps over 6,826.2 um2, with every
+standard cell counted in the strip. The buffers that stand in the channel
+rows were not counted out, and the true fill of the strip is therefore
+somewhat lower. The placement figure includes 170.4 um2 of spares. The
+sign-off figure takes the cells of A0 at sign-off and lies close to the
+compact plan's figure of about 69%. With the taps and macros, the placed
+cells take 66.74% of the core (project floorplan check, run r19).
+
+Placement density and padding
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The compact places at a target density of 0.72 with one site of padding on
+the left of each cell only (``PLACE_DENSITY=0.72``, ``PLACE_PADDING="1 0"``).
+A0 places at 0.60 with one site on each side. The mean cell is about 0.69 um
+wide (3,920.3 um2 over 21,047 cells in 0.27 um rows). One site (0.054 um)
+adds about 8% to it, and two sites about 16%. With one site the padded cells
+fill about 67.5% of the strip at placement, and with two about 72.4%, above
+the target. A target of 0.60 would lie below even the unpadded fill (62.7%).
+The target of 0.72 sits above the strip's fill at sign-off size (69.1%), so
+that the repair and hold buffers added after placement still find room near
+their paths.
+
+Pin edges and tracks
+~~~~~~~~~~~~~~~~~~~~
+
+The pins keep the edges and the order of A0.
+
+================================ ===== ===== =========== =========================== ==================
+Ports                            Count Edge  Layer       Span                        Tracks in the span
+================================ ===== ===== =========== =========================== ==================
+lookup0, lookup1                 414   west  M4          4.16 to 37.12 um (32.96 um) about 686 on M4
+resolve0, resolve1               314   east  M4          4.16 to 37.12 um            about 686 on M4
+fill_out_*                       289   north M5 and M7,  33.04 um over the crossing  about 688 on M5,
+                                             alternating                             516 on M7
+fill_in_*                        289   south M5          27.7 um, centred under the  about 577 on M5
+                                                         crossing
+clocks, resets and scan controls 6     south M5          beside the fill inputs, as
+                                                         in A0
+ahb_*                            82    south M5          east of the fabric pins, as
+                                                         in A0
+scan_in, scan_out                32    south M7          pairs over the full width
+================================ ===== ===== =========== =========================== ==================
+
+The lookup pins take 0.60 of the M4 tracks of their span and the resolution
+pins 0.46. The project's floorplan check compares the pins of the compact
+with those of A0 by name, edge, layer and order along the edge. In run r19
+every edge matched: west M4 414, east M4 314, north M5 145, north M7 144,
+south M5 377 and south M7 32.
+
+Spare grid
+~~~~~~~~~~
+
+At the 20 um pitch the compact core gives a 10 x 7 grid. Run r19 placed
+70 groups (8 of them LVT, near the lookup response registers) of 170.4 um2,
+which is 4.01% of the 4,254.5 um2 of standard cells at placement. The
+farthest site is 13.21 um from a group (spares check, run r19).
+
+Feed points
+~~~~~~~~~~~
+
+The grid has the layers, widths and pitches of A0. ``scripts/feed_points.tcl``
+derives the feed points from the compact outline on the same 50 um pitch,
+12 points a net:
+
+====== ================================ ======================
+Net    x (um)                           y (um)
+====== ================================ ======================
+VDD    8.66, 58.66, 108.66, 158.66      12.64, 62.64, 112.64
+VSS    6.16, 56.16, 106.16, 156.16      12.64, 62.64, 112.64
+====== ================================ ======================
+
+A0 has 15 points a net, at y 23.44, 73.44 and 123.44 um, and its top row
+would lie outside the grid of the compact (finding C5 of the compact plan's
+review). The static IR drop of the compact has not been analysed yet.
+
+Timing of the placement trial
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make timing`` with ``OUTLINE=compact`` reports the placed compact as it
+does A0, with setup at SS on estimated wires and ideal clocks, and with scan
+flops, clock gates, OCV and uncertainty in. Slacks are in ps. The SRAM
+classes rest on the macro's typical-only view and are estimates.
+
+=================================== =========== =========== ========
+Path class, SS, 1.25 ns             A0 placed   Compact     Change
+                                    (run r10)   placed
+                                                (run r19)
+=================================== =========== =========== ========
+SRAM read (estimate)                +231.1      +428.4      +197.3
+SRAM address and control (estimate) +179.3      +299.7      +120.4
+SRAM write data (estimate)          +328.3      +407.5      +79.2
+Forward select                      +835.3      +872.9      +37.6
+Forward data                        +374.0      +338.1      -35.9
+Fill input half                     +472.0      +489.1      +17.1
+Fill output half                    +527.7      +486.7      -41.0
+Lookup inputs                       +525.0      +520.2      -4.8
+Lookup outputs                      +353.8      +488.9      +135.1
+=================================== =========== =========== ========
+
+=================================== ===================== ======================
+Item                                Compact placed        A0 outline placed
+                                    (run r19)             (grade, run r12)
+=================================== ===================== ======================
+core_clk hold at FF, ideal clocks   +0.1 ps
+Trial global route, overflow        0                     0
+M2 use                              31.3%                 24.1%
+M3 use                              36.1%                 26.8%
+M4 use                              32.0%                 19.3%
+M5, M6, M7 use                      18.6%, 33.2%, 2.8%
+SLVT share                          18.9% of 24,420 cells
+=================================== ===================== ======================
+
+The classes whose wires got shorter gain against A0, the SRAM read most. The
+class that the strip's density makes hardest is forward data, in the bank
+logic from ``compute_forward_q`` to ``write_data_q`` through 14 logic levels.
+Among the logic classes it is the one that loses against A0 at placement
+(-35.9 ps). It is deep logic packed in the densest part of the strip, so its
+cells cannot sit at their ideal places, and repair has little room for larger
+cells and buffers. The fill output half, whose wire over the macros has no
+buffer (*Fill bus crossing* above), loses 41.0 ps and the lookup inputs
+4.8 ps. The SRAM address class stays the worst in absolute terms, at
++299.7 ps.
 
 Open items
 ----------

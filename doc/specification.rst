@@ -278,3 +278,46 @@ A0 keeps these reserves for it:
 - Spare-gate inputs, tie-offs and the inputs of the two reserved snapshot
   bits are routed on M2 and above, with no M1 metal between two pins, so
   that A1 can open and remake them without changing anything through M1.
+
+Compact derivative
+------------------
+
+The compact derivative is a separate product, Genkwa-ITP in a smaller
+outline. It takes the frozen RTL and netlist of A0. Its sign-off
+configuration is ``genkwa_itp-compact``, the flow builds it when given
+``OUTLINE=compact``, and it is released as 1.2.
+
+The outline target of the requirements, a 1.6:1 core at 48% starting
+utilization, is the outline of A0. It stands for A0, for revision A1 and for
+the 900 MHz grade, which keep that outline. The compact derivative has an
+outline target of its own, and a tighter one: 64% to 66% starting utilization
+by the same sizing rule (standard cells with their scan flops, spares at 4%,
+taps and macros), or about 69% once the cells reach their sign-off size. Its
+locked die-area goal of 24,700 to 24,800 um2 fixes that outline. The eight
+macros alone take 11,235.8 um2, 48.0% of the compact core, so any 1.6:1 core
+smaller than that of A0 starts above 48%.
+
+=============================== ============================ ===============================
+Item                            A0, A1 and the 900 MHz grade Compact derivative
+=============================== ============================ ===============================
+Configuration                   ``genkwa_itp``,              ``genkwa_itp-compact``
+                                ``genkwa_itp-a1``,
+                                ``genkwa_itp-900``
+Core                            228.096 x 142.56 um,         193.536 x 120.96 um
+                                32,517 um2                   (448 x 0.432 um by
+                                                             56 x 2.16 um), 23,410 um2
+Die (2.16 um margin)            232.416 x 146.88 um          197.856 x 125.28 um
+Die area                        34,137 um2                   24,787 um2 (27% less),
+                                                             goal 24,700 to 24,800 um2
+Starting utilization target     48%                          64% to 66%
+Shared with A0                  A1: the routed database,     frozen RTL and netlist, clocks,
+                                changed in metal only.       modes, port budgets, corners,
+                                Grade: RTL, function, pins,  static IR limit, SLVT cap and
+                                macro row and outline        spare rules
+=============================== ============================ ===============================
+
+The compact derivative keeps the clocks of A0 (core_clk 1.25 ns, fabric_clk
+2.5 ns in mode func and both 10 ns in mode shift), the static IR limit of 3%
+per rail with each SRAM taken at 4 mW, and the 25% cap on SLVT cells. Its
+floorplan, derived from that of A0, is described in *Genkwa-ITP floorplan*,
+*Compact derivative*.
