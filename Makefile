@@ -42,6 +42,8 @@ ORFS_WORK := build/compact/orfs
 VARIANT_SDC :=
 VARIANT_ENV := OUTLINE=compact CORE_WIDTH=193.536 CORE_HEIGHT=120.96 CHANNEL_TRACK_USE=0.66 \
 	CLOCK_TREE=balanced CLOCK_TREE_REACH=60 PLACE_DENSITY=0.72 PLACE_PADDING="1 0"
+# The routed trim narrows the wider of the SS and FF spreads.
+ECO_ENV := CLOCK_TRIM=both
 export MODE_SDC_DIR := flow/constraints
 export BUILD_DIR := $(BUILD)
 else
@@ -174,7 +176,7 @@ spef_route: route
 eco: spef_route
 	@$(RUN) eco $(BUILD)/13_eco.odb $(BUILD)/12_route.odb $(BUILD)/12_route.spef flow/scripts/eco.tcl \
 		flow/scripts/eco_route.tcl $(if $(BALANCED_TREE),flow/scripts/clock_balance.tcl) $(COMMON) -- \
-		$(OPENROAD) flow/scripts/eco.tcl
+		$(if $(ECO_ENV),env $(ECO_ENV)) $(OPENROAD) flow/scripts/eco.tcl
 	@grep -E "^eco:" $(BUILD)/logs/eco.log
 
 # Routed ECO trial: six buffers on scan paths of a copy of a routed block, routed again

@@ -253,3 +253,72 @@ run r10, timed at 1.111 ns (*Genkwa-ITP floorplan*, *900 MHz speed grade*).
        (``scripts/model_compare.py``); ``model_order_limit`` of ``make
        check-cases``; bench, gatesim, coverage and mutants of all three
        configurations in run r18
+
+Compact derivative review
+-------------------------
+
+The plan of the compact derivative was broken against the released block's
+records and its own budgets (*Genkwa-ITP floorplan*, *Compact derivative*).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - The plan did not relate its outline to the 48% target. The macros
+       alone are 11,235.8 um2, 48.0% of the 23,410 um2 compact core, so any
+       standard cell takes it above 48%, and the sizing rule at 48% gives
+       back A0's core.
+     - high
+     - The 48% outline stays the target of A0, A1 and the grade. The compact
+       is a separate product with its own outline target, 64% to 66%
+       starting utilization by the same rule (66.0% planned), fixed by its
+       locked die-area goal (*Genkwa-ITP specification*, *Compact
+       derivative*).
+     - ``check-floorplan`` of each configuration: A0 at 48 +-2%, the compact
+       at 66 +-3% (66.74% placed in run r19)
+   * - C2
+     - A centred row of four 13.716 um channels leaves 2.46 um at each core
+       end, too narrow for a spare group after the tap halo, and sites near
+       the top of such a row lie 20.7 to 21.2 um from the nearest group.
+     - medium
+     - The channels are derived again from A0's routed track use and narrow
+       to 10.368 um, so the centred row leaves 7.152 um of rows at each end,
+       where the spare grid places groups.
+     - ``check-spares`` of the compact (13.21 um farthest in run r19);
+       ``check-spares-bad``, which removes the groups beside the macro row on
+       a copy and passes only when the spares check fails (30.49 um)
+   * - C3
+     - On the grade's netlist and macro row the tree stage read 30.6 ps of
+       skew on placement wires but 42.7 ps routed (run r13), and only the
+       routed trim reached 31.5 ps (run r15). Both ran only under
+       ``GRADE=900``, so an 800 MHz build would get release 1.0's tree.
+     - medium
+     - The balanced tree and the routed trim are keyed on ``CLOCK_TREE=balanced``,
+       which the grade and the compact set and A0 does not. The compact adds
+       a bypass reach, balancing in passes and a trim of the wider of the two
+       corners, each behind a setting of its own.
+     - ``check-clock-tree`` in the compact's own checks, at SS and FF
+   * - C4
+     - The strip budget left out the taps and the rows that the 2 um tap halo
+       removes, and so understated the strip's fill.
+     - medium
+     - The strip is measured on the taps-stage database: 6,826.2 um2 of rows
+       with 23.7 um2 of taps, filled to 62.7% at placement and 69.1% at
+       sign-off size, and placement density (0.72) and padding (one site)
+       are derived from that.
+     - run r19's placement trial: density, padding, global-route overflow
+       (none) and the congestion map
+   * - C5
+     - Kept at A0's coordinates, the top row of feed points (y 123.44 um)
+       lies 0.32 um above the compact's M9 strap ends.
+     - medium
+     - ``make feed-points OUTLINE=compact`` derives the feed points from the
+       compact's grid on the same 50 um pitch, 12 a net, into their own
+       generated file.
+     - the IR drop check of the compact's sign-off

@@ -22,6 +22,11 @@ set balance_goal 34.0
 set balance_ff_bar 36.0
 set balance_steps 60
 
+# With CLOCK_TRIM=both the trim narrows the wider of the two spreads, taking the end groups of that corner,
+# because the compact's SRAM trunks and channel leaves carry long wires that do not speed up at FF and end
+# the tree at FF (49.7 ps there against 37.5 ps at SS at its tree stage).
+set cb_both [expr {[info exists ::env(CLOCK_TRIM)] && $::env(CLOCK_TRIM) eq "both"}]
+
 proc cb_driver {net} {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
@@ -210,16 +215,29 @@ proc cb_spread {ranges} {
     }
     set late_groups {}
     set early_groups {}
+    set ff_ends [expr {$::cb_both && $ff_top - $ff_bottom > $top - $bottom}]
     dict for {name range} $ranges {
-        if {[lindex $range 1] > $top - 0.5} {
+        if {$ff_ends} {
+            set late_end [expr {[lindex $range 3] > $ff_top - 0.5}]
+            set early_end [expr {[lindex $range 2] < $ff_bottom + 0.5}]
+        } else {
+            set late_end [expr {[lindex $range 1] > $top - 0.5}]
+            set early_end [expr {[lindex $range 0] < $bottom + 0.5}]
+        }
+        if {$late_end} {
             lappend late_groups $name
         }
-        if {[lindex $range 0] < $bottom + 0.5} {
+        if {$early_end} {
             lappend early_groups $name
         }
     }
     return [list [expr {$top - $bottom}] [expr {$ff_top - $ff_bottom}] $top_group $bottom_group $top $bottom \
         $late_groups $early_groups]
+}
+
+# Width that the trim narrows: the SS spread, or the wider of both with CLOCK_TRIM=both
+proc cb_width {spread ff_spread} {
+    return [expr {$::cb_both ? max($spread, $ff_spread) : $spread}]
 }
 
 set ranges [cb_measure]
@@ -228,10 +246,10 @@ set cb_setup_floor [expr {[sta::time_sta_ui [sta::worst_slack_cmd max]] - 1.0}]
 puts [format "clock balance: before, SS late %.1f to %.1f ps (spread %.1f ps, %s to %s), FF early spread %.1f ps" \
     $bottom $top $spread $bottom_group $top_group $ff_spread]
 set cb_swaps {}
-for {set step 0} {$step < $balance_steps && $spread > $balance_goal} {incr step} {
+for {set step 0} {$step < $balance_steps && [cb_width $spread $ff_spread] > $balance_goal} {incr step} {
     set ends [expr {[llength $late_groups] + [llength $early_groups]}]
     set best ""
-    set best_spread $spread
+    set best_spread [cb_width $spread $ff_spread]
     set best_ends $ends
     set trials {}
     foreach {groups direction} [list $late_groups faster $early_groups slower] {
@@ -250,12 +268,13 @@ for {set step 0} {$step < $balance_steps && $spread > $balance_goal} {incr step}
             replace_cell [get_cells $name] [lindex [get_lib_cells */$new] 0]
             lassign [cb_spread [cb_measure]] trial_spread trial_ff - - - - trial_late trial_early
             set trial_ends [expr {[llength $trial_late] + [llength $trial_early]}]
-            if {($trial_spread < $best_spread - 0.2 || ($trial_spread < $best_spread + 0.2 && $trial_ends < $best_ends))
+            set trial_width [cb_width $trial_spread $trial_ff]
+            if {($trial_width < $best_spread - 0.2 || ($trial_width < $best_spread + 0.2 && $trial_ends < $best_ends))
                     && ($trial_ff <= $balance_ff_bar || $trial_ff <= $ff_spread)
                     && [sta::time_sta_ui [sta::worst_slack_cmd max]] >= $cb_setup_floor
                     && [sta::time_sta_ui [sta::worst_slack_cmd min]] > 0.0} {
                 set best [list $inst $old $new $group]
-                set best_spread $trial_spread
+                set best_spread $trial_width
                 set best_ends $trial_ends
             }
         }

@@ -355,67 +355,77 @@ if {$balanced_tree} {
     # block up to the pins at the macro's north end, while its read side has over 100 ps more slack (run r13).
     set sizes [lmap size {6f 12f 4f 3 16f 10 2 5 12 8 24 4} {string cat BUFx $size _ASAP7_75t_SL}]
     set balance_buffers 0
-    dict for {name group} $groups {
-        set iterm [lindex $group 0]
-        lassign [dict get $ranges $name] early late
-        set lowest [expr {$top - $window - $early}]
-        set highest [expr {$top - $late}]
-        set late_end [expr {$highest >= $lowest && [[[$iterm getInst] getMaster] isBlock]}]
-        if {$late_end} {
-            set need [expr {max($highest - $margin, 0.0)}]
-        } elseif {$highest >= $lowest} {
-            set need [expr {max($lowest + min($margin, ($highest - $lowest) / 2.0), 0.0)}]
-        } else {
-            set need [expr {($highest + $lowest) / 2.0}]
-        }
-        set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-        set start [get_property $pin arrival_max_rise]
-        set added {}
-        while {$need >= 3.0} {
-            set before [get_property $pin arrival_max_rise]
 
-            # Try the buffer at the group's input first
-            # A group at the end of a long wire gains nothing there, because the buffer takes the wire's load
-            # off the group's input, so with a reach the buffer is then tried beside the wire's driver.
-            set locations [list [centre $iterm]]
-            set upstream [driver_of [$iterm getNet]]
-            if {$reach > 0 && $upstream ne ""} {
-                lappend locations [centre $upstream]
-            }
-            set placed 0
-            foreach location $locations {
-                insert_buffer -buffer_cell [lindex $sizes 0] -load_pins [list $pin] -location $location \
-                    -buffer_name clkbuf_balance_$balance_buffers -net_name clknet_balance_$balance_buffers
-                set buffer [[driver_of [$iterm getNet]] getName]
-                set best_error 1e9
-                foreach size $sizes {
-                    replace_cell $buffer $size
-                    set shift [expr {[get_property $pin arrival_max_rise] - $before}]
-                    set error [expr {$need > 30.0 && !$late_end ? -$shift : abs($need - $shift)}]
-                    if {$shift - $need > ($late_end ? $margin : $highest - $lowest)} {
-                        set error [expr {$error + 100.0}]
-                    }
-                    if {$error < $best_error} {
-                        set best_size $size
-                        set best_error $error
-                        set best_shift $shift
-                    }
-                }
-                if {$best_error < $need && $best_shift >= 3.0} {
-                    set placed 1
-                    break
-                }
-                remove_buffers [get_cells $buffer]
-            }
-            if {!$placed} break
-            replace_cell $buffer $best_size
-            incr balance_buffers
-            lappend added [regsub {_ASAP7_75t_SL} $best_size {}]
-            set need [expr {$need - $best_shift}]
+    # Balance in passes with a reach, because a buffer that takes load off a shared net speeds up the
+    # other groups on that net.
+    set passes [expr {$reach > 0 ? 4 : 1}]
+    for {set pass 1} {$pass <= $passes} {incr pass} {
+        if {$pass > 1} {
+            estimate_parasitics -placement
+            measure_groups
         }
-        if {[llength $added]} {
-            puts [format "cts: balance %s, %.1f to %.1f ps, delayed %.1f ps (%s)" $name $early $late \
-                [expr {[get_property $pin arrival_max_rise] - $start}] [join $added {, }]]
+        dict for {name group} $groups {
+            set iterm [lindex $group 0]
+            lassign [dict get $ranges $name] early late
+            set lowest [expr {$top - $window - $early}]
+            set highest [expr {$top - $late}]
+            set late_end [expr {$highest >= $lowest && [[[$iterm getInst] getMaster] isBlock]}]
+            if {$late_end} {
+                set need [expr {max($highest - $margin, 0.0)}]
+            } elseif {$highest >= $lowest} {
+                set need [expr {max($lowest + min($margin, ($highest - $lowest) / 2.0), 0.0)}]
+            } else {
+                set need [expr {($highest + $lowest) / 2.0}]
+            }
+            set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+            set start [get_property $pin arrival_max_rise]
+            set added {}
+            while {$need >= 3.0} {
+                set before [get_property $pin arrival_max_rise]
+
+                # Try the buffer at the group's input first
+                # A group at the end of a long wire gains nothing there, because the buffer takes the wire's load
+                # off the group's input, so with a reach the buffer is then tried beside the wire's driver.
+                set locations [list [centre $iterm]]
+                set upstream [driver_of [$iterm getNet]]
+                if {$reach > 0 && $upstream ne ""} {
+                    lappend locations [centre $upstream]
+                }
+                set placed 0
+                foreach location $locations {
+                    insert_buffer -buffer_cell [lindex $sizes 0] -load_pins [list $pin] -location $location \
+                        -buffer_name clkbuf_balance_$balance_buffers -net_name clknet_balance_$balance_buffers
+                    set buffer [[driver_of [$iterm getNet]] getName]
+                    set best_error 1e9
+                    foreach size $sizes {
+                        replace_cell $buffer $size
+                        set shift [expr {[get_property $pin arrival_max_rise] - $before}]
+                        set error [expr {$need > 30.0 && !$late_end ? -$shift : abs($need - $shift)}]
+                        if {$shift - $need > ($late_end ? $margin : $highest - $lowest)} {
+                            set error [expr {$error + 100.0}]
+                        }
+                        if {$error < $best_error} {
+                            set best_size $size
+                            set best_error $error
+                            set best_shift $shift
+                        }
+                    }
+                    if {$best_error < $need && $best_shift >= 3.0} {
+                        set placed 1
+                        break
+                    }
+                    remove_buffers [get_cells $buffer]
+                }
+                if {!$placed} break
+                replace_cell $buffer $best_size
+                incr balance_buffers
+                lappend added [regsub {_ASAP7_75t_SL} $best_size {}]
+                set need [expr {$need - $best_shift}]
+            }
+            if {[llength $added]} {
+                puts [format "cts: balance %s, %.1f to %.1f ps, delayed %.1f ps (%s)" $name $early $late \
+                    [expr {[get_property $pin arrival_max_rise] - $start}] [join $added {, }]]
+            }
         }
     }
     estimate_parasitics -placement
