@@ -81,7 +81,7 @@ checks-compact:
 	done; \
 	$(MAKE) --no-print-directory check-port-clocks CTS_DB=$(CHECK_DB) || status=1; \
 	$(MAKE) --no-print-directory check-clock-tree CLOCK_TREE_DB=$(CHECK_DB) CLOCK_TREE_SPEF=$(BUILD)/final.spef || status=1; \
-	$(MAKE) --no-print-directory check-reserve || status=1; \
+	$(MAKE) --no-print-directory check-reserve check-reserve-bad check-spares-bad || status=1; \
 	exit $$status
 
 # RELEASE=1 applies the release bars, so that one clean `make signoff RELEASE=1` is the release run of
@@ -190,6 +190,20 @@ a1-metal-trial: final
 
 check-x-reset:
 	scripts/sim_x_reset.sh
+
+# A1 reserve: both second_valid registers keep 180 ps of setup slack at SS in the final timing
+.PHONY: check-reserve check-reserve-bad
+check-reserve: timing_final
+	scripts/check_reserve.sh $(BUILD)/logs/timing_final_ss.log
+
+# The reserve check on a copy of the log with one register at 179.9 ps; succeeds only when the check fails
+check-reserve-bad: timing_final
+	mkdir -p build/checks/reserve_bad$(SIGNOFF_TAG)
+	sed -E '0,/^(timing: second_valid register .* setup slack )-?[0-9.]+ ps$$/s//\1179.9 ps/' $(BUILD)/logs/timing_final_ss.log \
+		> build/checks/reserve_bad$(SIGNOFF_TAG)/timing_final_ss.log
+	@status=0; scripts/check_reserve.sh build/checks/reserve_bad$(SIGNOFF_TAG)/timing_final_ss.log || status=$$?; \
+	if [ $$status -ne 0 ]; then echo "CHECK reserve_bad PASS: the check fails on the copy at 179.9 ps"; \
+	else echo "CHECK reserve_bad FAIL: the check passed the copy at 179.9 ps"; exit 1; fi
 
 check-scan-shift: place
 	scripts/sim_scan_shift.sh $(CHECK_DB)

@@ -2,10 +2,9 @@ Run r19: the compact derivative placed and its tree balanced
 ============================================================
 
 Run r19 is the compact derivative's first build, through global route, at
-commit ``fbdccd8`` with the tree changes of this record (``make grt
-OUTLINE=compact``, eight threads). It places A0's netlist in the 193.536 by
-120.96 um core and was judged at placement, at the tree stage and at global
-route before any detailed route. The derivation of the floorplan is in
+commit ``423ee5f`` (``make grt OUTLINE=compact``, eight threads). It places
+A0's netlist in the 193.536 by 120.96 um core and was judged at placement,
+at the tree stage and at global route before any detailed route. The derivation of the floorplan is in
 *Genkwa-ITP floorplan*, *Compact derivative*.
 
 Channels and first floorplan

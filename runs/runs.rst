@@ -200,7 +200,7 @@ A dash means that the stage was not reached.
      - 4,693.2 (A0), 4,697.5 (grade)
      - ``r18_release.rst``
    * - r19
-     - fbdccd8 and the tree changes of the record
+     - 423ee5f
      - compact derivative through global route: channels from A0's routed track use, placement trial, tree with a bypass reach
      - +299.7 / +1,061.6 placed; +111.1 at global route
      - 0
