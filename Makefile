@@ -41,7 +41,7 @@ BUILD := build/compact/flow
 ORFS_WORK := build/compact/orfs
 VARIANT_SDC :=
 VARIANT_ENV := OUTLINE=compact CORE_WIDTH=193.536 CORE_HEIGHT=120.96 CHANNEL_TRACK_USE=0.66 \
-	CLOCK_TREE=balanced CLOCK_TREE_REACH=60 PLACE_DENSITY=0.72 PLACE_PADDING="1 0"
+	CLOCK_TREE=balanced CLOCK_TREE_REACH=60 CLOCK_GATE_VT=SL PLACE_DENSITY=0.72 PLACE_PADDING="1 0"
 # The routed trim narrows the wider of the SS and FF spreads.
 ECO_ENV := CLOCK_TRIM=both
 export MODE_SDC_DIR := flow/constraints

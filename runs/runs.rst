@@ -209,3 +209,13 @@ A dash means that the stage was not reached.
      - -
      - 4,254.5 placed
      - ``r19_compact_placement.rst``
+   * - r20
+     - 423ee5f (build), cacf509 (sign-off)
+     - compact derivative routed, ECO, GDS, sign-off without release bars: 28 checks pass, record has no row yet; own clock tree check misses the SS mean latency (271.2 ps)
+     - +96.8 / +1,045.2
+     - 0
+     - +8.8
+     - 0
+     - 0
+     - 4,642.1
+     - ``r20_compact_first_signoff.rst``

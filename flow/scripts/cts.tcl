@@ -21,6 +21,23 @@ foreach inst [$block getInsts] {
 }
 puts "cts: [llength $macro_clocks] SRAM clock pins taken off the tree"
 
+# Move the clock gates to another flavour (CLOCK_GATE_VT)
+# The compact's tree ends at a gated group, so SLVT gates lower the window and the mean latency with it.
+if {[info exists ::env(CLOCK_GATE_VT)]} {
+    set swapped 0
+    foreach inst [$block getInsts] {
+        set name [[$inst getMaster] getName]
+        if {![regexp {^(ICG\w+_ASAP7_75t_)[A-Z]+$} $name -> stem]} continue
+        set master [[ord::get_db] findMaster $stem$::env(CLOCK_GATE_VT)]
+        if {$master eq "NULL"} {
+            error "no master $stem$::env(CLOCK_GATE_VT)"
+        }
+        $inst swapMaster $master
+        incr swapped
+    }
+    puts "cts: $swapped clock gates moved to $::env(CLOCK_GATE_VT)"
+}
+
 # Build both trees
 # SLVT tree buffers take about 50 ps off the insertion delay at SS (273 to 409 ps with LVT), and with it the
 # derate on the unshared clock paths that hold pays for; they add about 2% to the SLVT share.
