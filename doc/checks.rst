@@ -85,6 +85,21 @@ and 8 macros and found no difference. On a copy of that placement with one
 lookup pin moved up by one track and one macro moved 0.27 um east, the check
 failed and named both.
 
+The compact derivative is held to A0 differently (``make check-floorplan
+OUTLINE=compact``, which sets ``CHECK_OUTLINE=compact``). Its outline is its
+own target, so utilization must lie within 66% +-3 points, the figure that
+the sizing rule gives its core. Its edges are shorter than A0's, so the pins
+are compared by name, edge, layer and order along the edge, each layer of
+an edge in turn, since the south edge's scan pins (M7) spread over the whole
+width while the other south pins (M5) keep their own spans. The macros must
+keep A0's orientations and their west-to-east order, and every ``fill_out``
+pin must stand over the two macros beside the bank boundary, where the fill
+bus crosses. On the placement of run r19 the check passed with 66.74%, six
+edge and layer groups in A0's order and no fill pin outside the crossing. Its
+first version compared the whole edge in one order and failed on the south
+edge (``scan_mode`` M5 against ``scan_out[6]`` M7 at position 13), which the
+per-layer order replaced.
+
 Macros are told apart by their instance names (``u_bankN/u_wayM_a`` and
 ``_b``), independently of the way the floorplan script finds them. On a
 database that has a clock tree (``clkbuf_*`` cells), utilization is measured
@@ -227,6 +242,31 @@ arrival over all registers of that clock, beside 5% of the period and 30 ps.
 Sign-off judges that limit. This script only reports the figures, and it
 fails when a corner, a clock or the port registers give no figures, or when
 the database has no clock tree.
+
+A1 reserve
+----------
+
+``scripts/check_reserve.sh LOG [BAR]`` reads the final timing log at SS
+(``logs/timing_final_ss.log``, written by ``make timing_final``) and requires
+both ``lookupN_resp_second_valid`` registers to keep at least 180 ps of setup
+slack, the room that revision A1's runner-up gates need. A log of another
+stage or corner, a count other than two registers or an unparsed line fails
+the check. ``make check-reserve`` runs it on the build's own log, and the
+compact's own checks include it.
+
+Channel track use
+-----------------
+
+``scripts/channel_tracks.tcl`` (``make channel-tracks``, A0's
+``build/flow/final.odb`` unless ``CHECK_DB`` is given) measures a routed
+database and judges nothing beyond its own inputs. For each pin channel it
+counts the free M3, M5 and M7 tracks and the most wires that cross one cut
+line, every 1 um up the macro row, and it reports the M6 use over each macro
+and the free M5 and M7 tracks over the two macros beside the bank boundary.
+It fails on a database without routed wires (seen on run r18's
+``9_place.odb``), without macros or with fewer than four channels. The
+compact's channel width is derived from its figures (*Genkwa-ITP
+floorplan*, *Compact derivative*).
 
 Core clock tree
 ---------------
@@ -472,6 +512,21 @@ model_order_limit           the reference model's enumeration bound set    ``BEN
                             to 16 (``+model_order_limit=16``) in           limit 13 times``, under ``CHECK bench_run FAIL``
                             ``random`` seed 2 at 1.25 ns
 =========================== ============================================== =====================================================
+
+Two further failing cases run as make targets, because they need the
+compact's or A0's own outputs:
+
+=========================== ============================================== =====================================================
+Target                      Broken item                                    Failure line
+=========================== ============================================== =====================================================
+``check-spares-bad``        the spare groups beside the macro row removed  ``CHECK spares FAIL: 10 fault(s), first: the site at
+                            (``scripts/make_bad_spares.tcl``), as if those (2.187, 40.365) um is more than 15.0 um from every
+                            row segments were too narrow to hold a group   spare group`` (compact placement, run r19)
+``check-reserve-bad``       the first second_valid register's slack set to ``CHECK reserve FAIL: a second_valid register keeps
+                            179.9 ps in a copy of the final timing log     less than 180 ps of setup slack at SS``
+=========================== ============================================== =====================================================
+
+Each target passes only when the check fails on its copy.
 
 The floorplan cases were made from a placed database that already misses the
 utilization target, so their verdict lines name that fault first and the
