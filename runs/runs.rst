@@ -219,3 +219,13 @@ A dash means that the stage was not reached.
      - 0
      - 4,642.1
      - ``r20_compact_first_signoff.rst``
+   * - r21
+     - 224715b (build), this record's commit (sign-off record)
+     - compact derivative rebuilt with SLVT clock gates, routed, ECO, GDS, sign-off with --record: 27 checks pass, two slew pins fail (pending); every own check passes
+     - +183.6 / +1,047.3
+     - 0
+     - +6.8
+     - 0
+     - 0
+     - 4,648.0
+     - ``r21_compact_slvt_gates.rst``

@@ -126,6 +126,51 @@ proc nets_with_cut_pin_ends {} {
     return $names
 }
 
+# Route in detail, and again after a pin without an access point
+# On a dense block the router can stop with DRT-1231 on pins of nets that the ECO did not touch.
+# With ECO_ROUTE_RETRIES above 0, the nets of the pins that the router named in the stage's log
+# lose their wires and the route runs again, up to that many times.
+proc route_with_retries {drc_report} {
+    set retries [expr {[info exists ::env(ECO_ROUTE_RETRIES)] ? $::env(ECO_ROUTE_RETRIES) : 0}]
+    if {$retries > 0} {
+        set log [file readlink /proc/[pid]/fd/1]
+    }
+    for {set attempt 0} 1 {incr attempt} {
+        if {$retries > 0} {
+            set offset [file size $log]
+        }
+        if {![catch {detailed_route -droute_end_iter 30 -save_guide_updates -output_drc $drc_report -verbose 1} message]} {
+            return
+        }
+        if {$attempt >= $retries || ![string match *DRT-1231* $message]} {
+            error $message
+        }
+        set channel [open $log]
+        seek $channel $offset
+        set text [read $channel]
+        close $channel
+        set block [ord::get_db_block]
+        set nets {}
+        foreach {line pin_name} [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} $text] {
+            set slash [string last / $pin_name]
+            set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
+            if {$inst eq "NULL"} continue
+            set iterm [$inst findITerm [string range $pin_name [expr {$slash + 1}] end]]
+            if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+            dict set nets [[$iterm getNet] getName] [$iterm getNet]
+        }
+        if {![dict size $nets]} {
+            error "$message (no DRT-1231 pin found in $log)"
+        }
+        dict for {name net} $nets {
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+        puts "eco: route attempt [expr {$attempt + 1}] stopped on pins without access points, [dict size $nets] nets lose their wires"
+    }
+}
+
 # Route the changed nets again
 # The caller runs global_route -start_incremental before its edits. The result is the router's
 # violation count and its run time in seconds.
@@ -171,7 +216,7 @@ proc route_changed_nets {before drc_report} {
     # Route in detail
     # The router keeps every routed net and routes the others, but its first passes cover the whole die.
     set start [clock seconds]
-    detailed_route -droute_end_iter 30 -save_guide_updates -output_drc $drc_report -verbose 1
+    route_with_retries $drc_report
     set seconds [expr {[clock seconds] - $start}]
 
     # Restore the non-default rules
