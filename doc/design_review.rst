@@ -303,7 +303,10 @@ records and its own budgets (*Genkwa-ITP floorplan*, *Compact derivative*).
        which the grade and the compact set and A0 does not. The compact adds
        a bypass reach, balancing in passes and a trim of the wider of the two
        corners, each behind a setting of its own.
-     - ``check-clock-tree`` in the compact's own checks, at SS and FF
+     - ``check-clock-tree`` in the compact's own checks, at SS and FF:
+       29.7 / 36.2 ps of skew and 241.3 / 155.7 ps of mean latency in run
+       r21, after SLVT clock gates took the window top from 308.6 to
+       277.3 ps (run r20 missed the SS mean at 271.2 ps)
    * - C4
      - The strip budget left out the taps and the rows that the 2 um tap halo
        removes, and so understated the strip's fill.
@@ -321,4 +324,5 @@ records and its own budgets (*Genkwa-ITP floorplan*, *Compact derivative*).
      - ``make feed-points OUTLINE=compact`` derives the feed points from the
        compact's grid on the same 50 um pitch, 12 a net, into their own
        generated file.
-     - the IR drop check of the compact's sign-off
+     - the IR drop check of the compact's sign-off: 2.33% (16.3 mV) at the
+       12 derived points a net in run r21

@@ -853,10 +853,10 @@ fill bus crosses over two macros in place of the corridor.
 
 Figures of run r18 come from the release 1.1.1 build, whose routed A0
 database is the one measured here. Run r19 measured those channels for the
-compact and placed the compact as a trial. The compact has not been routed
-yet.
-Its channel and pin figures rest on the wires of A0, and its routed timing
-and IR drop are not known.
+compact and placed the compact as a trial, and runs r20 and r21 routed and
+signed it off (``runs/r21_compact_slvt_gates.rst``). Routed, the compact's
+channels beside the crossing carried the fill wires on M3 and peaked at 0.49
+of their free tracks, the outer channels at 0.34 (run r21).
 
 Pin channels
 ~~~~~~~~~~~~
@@ -1059,7 +1059,9 @@ VSS    6.16, 56.16, 106.16, 156.16      12.64, 62.64, 112.64
 
 A0 has 15 points a net, at y 23.44, 73.44 and 123.44 um, and its top row
 would lie outside the grid of the compact (finding C5 of the compact plan's
-review). The static IR drop of the compact has not been analysed yet.
+review). With them the sign-off command reads a static drop of 2.33%
+(16.3 mV) at 4 mW per SRAM (run r21, an estimate), near the 16.5 mV that
+A0's 13.2 mV scales to with 12 points in place of 15.
 
 Timing of the placement trial
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -349,3 +349,56 @@ since its latency and clock-to-output differ from A0's. The SRAM figures rest
 on the macro's typical-only view and are estimates; if the macro's delays
 slowed like the logic, the bank read would lose about 44 to 87 ps and the
 SRAM address about 15 to 25 ps of their slack.
+
+Compact derivative
+------------------
+
+The compact derivative is A0's netlist and function in a smaller outline
+(``make ... OUTLINE=compact``, in ``build/compact/flow``, configuration
+``genkwa_itp-compact``). Its views come from ``make handoff-compact
+OUTLINE=compact`` into ``build/handoff/compact``, with the same file names
+as A0's. It is not signed off yet: on run r21's database two pins exceed the
+slew limit at SS (see *Genkwa-ITP README*, *Status*), and the figures below
+are from that run. Treat them as the target of a later release, not as a
+signed-off result.
+
+=============================== ============================== ==============================
+Item                            A0 (release 1.0)               Compact (run r21)
+=============================== ============================== ==============================
+Die                             232.416 x 146.88 um,           197.856 x 125.28 um,
+                                34,137 um2                     24,787 um2
+Core                            228.096 x 142.56 um            193.536 x 120.96 um
+Clocks, modes, port budgets     as in *Clocks and resets* and  the same
+                                *Port budgets*
+Pin edges, layers and order     reference                      the same, spans scaled to the
+                                                               shorter edges
+Fill outputs                    over the corridor between the  over the two macros beside the
+                                banks                          bank boundary, x 82.2 to
+                                                               115.6 um
+M9 supply straps                23 a net, 10 um pitch          19 a net, 10 um pitch
+Feed points                     15 a net (*Power*)             12 a net, below
+Setup, func, SS / TT / FF       +107.7 / +302.8 / +364.6 ps    +183.6 / +376.2 / +427.3 ps
+Hold, func and shift, FF        +6.9 ps                        +6.8 ps
+Mean clock latency, SS / FF     266.8 / 172.1 ps               241.3 / 155.7 ps
+Core clock skew, SS / FF        65.8 / 68.5 ps                 29.7 / 36.2 ps
+Port register skew, SS          25.9 ps                        19.7 ps
+Power on the workload, TT       57.87 mW                       57.50 mW
+Static IR drop                  1.89% (13.2 mV)                2.33% (16.3 mV)
+=============================== ============================== ==============================
+
+====== ================================ ======================
+Net    Feed points, x (um)              y (um)
+====== ================================ ======================
+VDD    8.66, 58.66, 108.66, 158.66      12.64, 62.64, 112.64
+VSS    6.16, 56.16, 106.16, 156.16      12.64, 62.64, 112.64
+====== ================================ ======================
+
+A chip floorplan made for A0 does not take the compact: the outline, every
+pin position and the abstract's obstruction differ, while the pin names,
+edges, layers and their order along each edge stay those of A0, so the
+wiring to the block keeps its topology. The abstract obstructs M1 to M9 over
+the whole compact outline as it does for A0. With 4 mW per SRAM the block
+draws about 82 mA on each net at 0.7 V, about 6.8 mA a feed point, against
+5.5 mA for A0, so you must land the chip grid at these points or more
+densely. The SRAM figures rest on the macro's typical-only view, and power
+and IR drop on the specification's 4 mW per SRAM, so they are estimates.
