@@ -357,7 +357,7 @@ The compact derivative is A0's netlist and function in a smaller outline
 (``make ... OUTLINE=compact``, in ``build/compact/flow``, configuration
 ``genkwa_itp-compact``). Its views come from ``make handoff-compact
 OUTLINE=compact`` into ``build/handoff/compact``, with the same file names
-as A0's. It is not signed off yet: on run r21's database two pins exceed the
+as A0's; on run r21's database it wrote all nine. It is not signed off yet: on run r21's database two pins exceed the
 slew limit at SS (see *Genkwa-ITP README*, *Status*), and the figures below
 are from that run. Treat them as the target of a later release, not as a
 signed-off result.
