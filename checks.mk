@@ -42,19 +42,21 @@ signoff: release-builds
 	$(MAKE) --no-print-directory checks-compact OUTLINE=compact CHECK_DB=build/compact/flow/final.odb || status=1; \
 	exit $$status
 
-# Builds of a release: A0 with A1 beside the 900 MHz grade and then the compact, in their own build folders
-# Two builds of eight threads run at a time, and their detailed routes take turns (ROUTE_LOCK). Each
+# Builds of a release: the compact first, then A0 with A1 beside the 900 MHz grade, in their own build folders
+# Their detailed routes take turns (ROUTE_LOCK). The compact's, the longest, goes first: A0 and the grade
+# start once it has begun, so that the compact's final database is ready while the other two route. Each
 # build's output goes to its log in build/, printed at the end.
 .PHONY: release-builds block-builds grade-builds compact-builds checks-grade checks-compact
 release-builds:
 	@mkdir -p build; status=0; \
+	$(MAKE) --no-print-directory compact-builds OUTLINE=compact GRADE= > build/build_compact.log 2>&1 & compact=$$!; \
+	while [ ! -e build/compact/flow/logs/route.log ] && kill -0 $$compact 2>/dev/null; do sleep 10; done; \
 	$(MAKE) --no-print-directory block-builds GRADE= OUTLINE= > build/build_block.log 2>&1 & block=$$!; \
-	{ $(MAKE) --no-print-directory grade-builds GRADE=900 OUTLINE= > build/build_900.log 2>&1 || status=1; \
-	  $(MAKE) --no-print-directory compact-builds OUTLINE=compact GRADE= > build/build_compact.log 2>&1 || status=1; \
-	  exit $$status; } & later=$$!; \
+	$(MAKE) --no-print-directory grade-builds GRADE=900 OUTLINE= > build/build_900.log 2>&1 & g900=$$!; \
+	wait $$compact || status=1; \
 	wait $$block || status=1; \
-	wait $$later || status=1; \
-	cat build/build_block.log build/build_900.log build/build_compact.log; \
+	wait $$g900 || status=1; \
+	cat build/build_compact.log build/build_block.log build/build_900.log; \
 	exit $$status
 
 block-builds: gds timing_final clocks_final reserve picture_final a1 xor handoff

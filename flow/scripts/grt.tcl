@@ -18,9 +18,16 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 # Slew gets a margin, since high-fanout nets such as the scan enable branches came out of extraction
 # up to 8% above their Liberty limit (run r06).
+# GRT_SLEW_MARGIN (the compact) raises it and repeats the repair after the second hold round. In the
+# compact's denser strip the detailed route took pins up to 34% above this estimate (267 to 358 ps on a
+# scan input 150 um from its port buffer, run r21), and the second round's reroute lengthened a net that
+# the first repair had passed (311 ps estimated, 376 ps routed). Without the setting the repair is as
+# released.
+set slew_margin [expr {[info exists ::env(GRT_SLEW_MARGIN)] ? $::env(GRT_SLEW_MARGIN) : 15}]
+set final_slew_repair [info exists ::env(GRT_SLEW_MARGIN)]
 # Hold repair may use the HB delay cells, as after the tree.
 global_route -start_incremental
-repair_design -slew_margin 15
+repair_design -slew_margin $slew_margin
 repair_timing -setup -setup_margin 0 -repair_tns 100
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_R]
 repair_timing -hold -hold_margin 15 -max_buffer_percent 10
@@ -35,6 +42,9 @@ global_route -end_incremental -verbose
 estimate_parasitics -global_routing
 report_worst_slack -min -digits 1
 global_route -start_incremental
+if {$final_slew_repair} {
+    repair_design -slew_margin $slew_margin
+}
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_R]
 repair_timing -hold -hold_margin 15 -max_buffer_percent 10
 set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_R]
