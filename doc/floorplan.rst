@@ -1111,6 +1111,24 @@ buffer (*Fill bus crossing* above), loses 41.0 ps and the lookup inputs
 4.8 ps. The SRAM address class stays the worst in absolute terms, at
 +299.7 ps.
 
+Slew after routing
+~~~~~~~~~~~~~~~~~~
+
+The compact's routed wires came out slower against their global route
+estimate than A0's. In run r21 about 30 pins lay over the 0.32 ns slew limit
+at SS after the detailed route, each of which had estimated between 260.5
+and 311.3 ps at global route, and the route added 20 to 34% to them
+(``runs/r22_compact_slew_margin.rst``). The ECO stage's swaps to faster
+flavours mended all but two, a chain head's scan input 150 um from its port
+buffer and a bank input whose net the stage's second reroute had lengthened
+after its slew repair. The compact's global route stage therefore repairs
+slew to 30% below the limit (224 ps estimated, which routes to about 300 ps
+at the worst ratio seen) and repeats the repair ahead of its second hold
+round (``GRT_SLEW_MARGIN=30``). In run r22's trial that cost 279 buffers
+against run r21's 84, kept the estimated setup at +145.3 ps and left no pin
+above 240 ps but the SRAM write data inputs of one macro (251.5 ps, 260.2 ps
+routed in run r21). A0 and the grade repair to 15% once, as released.
+
 Open items
 ----------
 

@@ -229,3 +229,13 @@ A dash means that the stage was not reached.
      - 0
      - 4,648.0
      - ``r21_compact_slvt_gates.rst``
+   * - r22
+     - 224715b (tree database), 316c6bf (setting)
+     - compact's global route stage again on run r21's tree database at slew margins of 25% and 30%, the second with a repeated repair: no pin but the SRAM write data estimates above 240 ps; the compact takes 30%
+     - +145.3 (worst of both clocks) at global route
+     - 0
+     - +14.5 at global route
+     - 0
+     - -
+     - 4,682.7
+     - ``r22_compact_slew_margin.rst``
