@@ -306,7 +306,9 @@ records and its own budgets (*Genkwa-ITP floorplan*, *Compact derivative*).
      - ``check-clock-tree`` in the compact's own checks, at SS and FF:
        29.7 / 36.2 ps of skew and 241.3 / 155.7 ps of mean latency in run
        r21, after SLVT clock gates took the window top from 308.6 to
-       277.3 ps (run r20 missed the SS mean at 271.2 ps)
+       277.3 ps (run r20 missed the SS mean at 271.2 ps). Release 1.2's
+       database (run r23) misses the FF skew aim: 37.7 / 41.0 ps, means
+       241.0 / 155.1 ps; the finding stays open for it
    * - C4
      - The strip budget left out the taps and the rows that the 2 um tap halo
        removes, and so understated the strip's fill.
@@ -325,4 +327,5 @@ records and its own budgets (*Genkwa-ITP floorplan*, *Compact derivative*).
        compact's grid on the same 50 um pitch, 12 a net, into their own
        generated file.
      - the IR drop check of the compact's sign-off: 2.33% (16.3 mV) at the
-       12 derived points a net in run r21
+       12 derived points a net in run r21, 2.32% (16.3 mV) in release 1.2
+       (run r23)

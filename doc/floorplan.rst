@@ -853,8 +853,9 @@ fill bus crosses over two macros in place of the corridor.
 
 Figures of run r18 come from the release 1.1.1 build, whose routed A0
 database is the one measured here. Run r19 measured those channels for the
-compact and placed the compact as a trial, and runs r20 and r21 routed and
-signed it off (``runs/r21_compact_slvt_gates.rst``). Routed, the compact's
+compact and placed the compact as a trial, runs r20 and r21 routed it and
+ran the sign-off command on it (``runs/r21_compact_slvt_gates.rst``), and
+release 1.2 (run r23, ``runs/r23_release.rst``) built and signed it off. Routed, the compact's
 channels beside the crossing carried the fill wires on M3 and peaked at 0.49
 of their free tracks, the outer channels at 0.34 (run r21).
 
@@ -1127,7 +1128,10 @@ at the worst ratio seen) and repeats the repair ahead of its second hold
 round (``GRT_SLEW_MARGIN=30``). In run r22's trial that cost 279 buffers
 against run r21's 84, kept the estimated setup at +145.3 ps and left no pin
 above 240 ps but the SRAM write data inputs of one macro (251.5 ps, 260.2 ps
-routed in run r21). A0 and the grade repair to 15% once, as released.
+routed in run r21). A0 and the grade repair to 15% once, as released. In
+release 1.2 (run r23) the routed compact had no pin over the limit: the ECO
+stage found none to swap, and the sign-off command's worst signal slew is
+0.2899 ns at SS.
 
 Open items
 ----------

@@ -357,13 +357,16 @@ The compact derivative is A0's netlist and function in a smaller outline
 (``make ... OUTLINE=compact``, in ``build/compact/flow``, configuration
 ``genkwa_itp-compact``). Its views come from ``make handoff-compact
 OUTLINE=compact`` into ``build/handoff/compact``, with the same file names
-as A0's; on run r21's database it wrote all nine. It is not signed off yet: on run r21's database two pins exceed the
-slew limit at SS (see *Genkwa-ITP README*, *Status*), and the figures below
-are from that run. Treat them as the target of a later release, not as a
-signed-off result.
+as A0's; on release 1.2's database (run r23) it wrote all nine. The figures
+below are from run r23, the compact's build in release 1.2 (commit
+``316c6bf``, ``final.def`` ``e1a47ba41ad0093975458ab04a5e1017``), whose
+sign-off record was written at commit ``7fef3aa``. It gives SIGNOFF PASS
+under the release bars; its clock tree reads 41.0 ps of skew at FF by the
+project's check, 1.0 ps over the aim (see *Genkwa-ITP README*, *Status*).
+The hand-off views are those of that database.
 
 =============================== ============================== ==============================
-Item                            A0 (release 1.0)               Compact (run r21)
+Item                            A0 (release 1.0)               Compact (run r23)
 =============================== ============================== ==============================
 Die                             232.416 x 146.88 um,           197.856 x 125.28 um,
                                 34,137 um2                     24,787 um2
@@ -377,13 +380,13 @@ Fill outputs                    over the corridor between the  over the two macr
                                                                115.6 um
 M9 supply straps                23 a net, 10 um pitch          19 a net, 10 um pitch
 Feed points                     15 a net (*Power*)             12 a net, below
-Setup, func, SS / TT / FF       +107.7 / +302.8 / +364.6 ps    +183.6 / +376.2 / +427.3 ps
-Hold, func and shift, FF        +6.9 ps                        +6.8 ps
-Mean clock latency, SS / FF     266.8 / 172.1 ps               241.3 / 155.7 ps
-Core clock skew, SS / FF        65.8 / 68.5 ps                 29.7 / 36.2 ps
-Port register skew, SS          25.9 ps                        19.7 ps
-Power on the workload, TT       57.87 mW                       57.50 mW
-Static IR drop                  1.89% (13.2 mV)                2.33% (16.3 mV)
+Setup, func, SS / TT / FF       +107.7 / +302.8 / +364.6 ps    +221.8 / +351.4 / +409.5 ps
+Hold, func and shift, FF        +6.9 ps                        +7.3 ps
+Mean clock latency, SS / FF     266.8 / 172.1 ps               241.0 / 155.1 ps
+Core clock skew, SS / FF        65.8 / 68.5 ps                 37.7 / 41.0 ps
+Port register skew, SS          25.9 ps                        15.0 ps
+Power on the workload, TT       57.87 mW                       57.53 mW
+Static IR drop                  1.89% (13.2 mV)                2.32% (16.3 mV)
 =============================== ============================== ==============================
 
 ====== ================================ ======================

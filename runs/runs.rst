@@ -239,3 +239,13 @@ A dash means that the stage was not reached.
      - -
      - 4,682.7
      - ``r22_compact_slew_margin.rst``
+   * - r23
+     - 316c6bf (build), 7fef3aa (sign-off)
+     - release 1.2: A0, A1, the 900 MHz grade and the compact from one clean checkout; SIGNOFF PASS on all four, the first three with release 1.1.1's final.def; the compact's own clock tree check misses the FF skew aim (41.0 ps)
+     - +107.7 (A0, A1), +39.0 (grade, 1.111 ns), +221.8 (compact), SS
+     - 0
+     - +6.9 (A0, A1), +9.2 (grade), +7.3 (compact)
+     - 0
+     - 0
+     - 4,693.2 (A0), 4,697.5 (grade), 4,682.7 (compact)
+     - ``r23_release.rst``
