@@ -43,8 +43,9 @@ VARIANT_SDC :=
 VARIANT_ENV := OUTLINE=compact CORE_WIDTH=193.536 CORE_HEIGHT=120.96 CHANNEL_TRACK_USE=0.66 \
 	CLOCK_TREE=balanced CLOCK_TREE_REACH=60 CLOCK_GATE_VT=SL PLACE_DENSITY=0.72 PLACE_PADDING="1 0" \
 	GRT_SLEW_MARGIN=30
-# The routed trim narrows the wider of the SS and FF spreads.
-ECO_ENV := CLOCK_TRIM=both
+# The routed trim narrows the wider of the SS and FF spreads, measured by the midpoints that the clock
+# tree check takes (run r24).
+ECO_ENV := CLOCK_TRIM=both CLOCK_TRIM_MIDPOINTS=1
 export MODE_SDC_DIR := flow/constraints
 export BUILD_DIR := $(BUILD)
 else

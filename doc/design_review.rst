@@ -308,7 +308,9 @@ records and its own budgets (*Genkwa-ITP floorplan*, *Compact derivative*).
        r21, after SLVT clock gates took the window top from 308.6 to
        277.3 ps (run r20 missed the SS mean at 271.2 ps). Release 1.2's
        database (run r23) misses the FF skew aim: 37.7 / 41.0 ps, means
-       241.0 / 155.1 ps; the finding stays open for it
+       241.0 / 155.1 ps; the finding stays open for it. With the trim on
+       the check's midpoints (run r24, after the release) the same routed
+       database gives 38.0 / 38.1 ps
    * - C4
      - The strip budget left out the taps and the rows that the 2 um tap halo
        removes, and so understated the strip's fill.

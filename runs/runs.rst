@@ -249,3 +249,13 @@ A dash means that the stage was not reached.
      - 0
      - 4,693.2 (A0), 4,697.5 (grade), 4,682.7 (compact)
      - ``r23_release.rst``
+   * - r24
+     - 316c6bf (routed database), this record's commit (trim and record)
+     - compact's ECO stage with the trim on the clock tree check's midpoints, on a copy of run r23's routed database, then final, extraction, GDS and sign-off with --record: SIGNOFF PASS, clock tree check 38.0 / 38.1 ps at SS / FF
+     - +222.2 (command) / +1,046.5 (stage report)
+     - 0
+     - +8.8
+     - 0
+     - 0
+     - 4,682.7
+     - ``r24_compact_clock_trim.rst``

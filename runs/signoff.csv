@@ -63,11 +63,11 @@ genkwa_itp-compact,core_area_um2,23410.1
 genkwa_itp-compact,die_area_um2,24787.4
 genkwa_itp-compact,excepted_endpoints,172
 genkwa_itp-compact,exceptions,10
-genkwa_itp-compact,hold_slack_ns,0.007267
+genkwa_itp-compact,hold_slack_ns,0.008762
 genkwa_itp-compact,max_delays_ns,1.25
 genkwa_itp-compact,period_ns,1.25
-genkwa_itp-compact,power_mw,57.5281
-genkwa_itp-compact,setup_slack_ns,0.221796
+genkwa_itp-compact,power_mw,57.5319
+genkwa_itp-compact,setup_slack_ns,0.222205
 genkwa_itp-compact,synth_cells,21039
 genkwa_itp-compact,timed_endpoints,28746
 genkwa_itp-compact,wire_length_um,394983

@@ -26,6 +26,7 @@ set balance_steps 60
 # because the compact's SRAM trunks and channel leaves carry long wires that do not speed up at FF and end
 # the tree at FF (49.7 ps there against 37.5 ps at SS at its tree stage).
 set cb_both [expr {[info exists ::env(CLOCK_TRIM)] && $::env(CLOCK_TRIM) eq "both"}]
+set cb_midpoints [expr {[info exists ::env(CLOCK_TRIM_MIDPOINTS)] && $::env(CLOCK_TRIM_MIDPOINTS)}]
 
 proc cb_driver {net} {
     foreach iterm [$net getITerms] {
@@ -182,14 +183,45 @@ dict for {name pins} $cb_groups {
 }
 puts "clock balance: [dict size $cb_groups] groups, [tcl::mathop::+ {*}[lmap {n p} $cb_groups {llength $p}]] clock pins"
 
+# Midpoint of a pin's early and late rise arrival at one corner, the latency that the clock tree check and
+# sign-off take. The pin properties give only the extremes over both corners, so each corner's arrivals
+# are read from report_arrival.
+proc cb_midpoint {pin scene} {
+    sta::redirect_string_begin
+    report_arrival -scene $scene -digits 3 [get_full_name $pin]
+    set text [sta::redirect_string_end]
+    if {![regexp {\(core_clk \^\) r ([-\d.]+):([-\d.]+)} $text -> early late]} {
+        error "clock balance: no core_clk rise arrival at [get_full_name $pin] at $scene: $text"
+    }
+    return [expr {($early + $late) / 2.0}]
+}
+
 proc cb_measure {} {
     global cb_groups
+    if {$::cb_midpoints} {
+        return [cb_measure_midpoints]
+    }
     set ranges {}
     dict for {name pins} $cb_groups {
         set late [lmap pin $pins {get_property $pin arrival_max_rise}]
         set early [lmap pin $pins {get_property $pin arrival_min_rise}]
         dict set ranges $name [list [tcl::mathfunc::min {*}$late] [tcl::mathfunc::max {*}$late] \
             [tcl::mathfunc::min {*}$early] [tcl::mathfunc::max {*}$early]]
+    }
+    return $ranges
+}
+
+# With CLOCK_TRIM_MIDPOINTS=1 each corner's range is that of the midpoints, as the clock tree check measures it:
+# the late SS and early FF extremes read 1.4 ps narrower at SS and 2.0 ps narrower at FF than the check on
+# the compact's release 1.2 database (39.1 and 39.0 ps against 37.7 and 41.0 ps).
+proc cb_measure_midpoints {} {
+    global cb_groups
+    set ranges {}
+    dict for {name pins} $cb_groups {
+        set ss [lmap pin $pins {cb_midpoint $pin SS}]
+        set ff [lmap pin $pins {cb_midpoint $pin FF}]
+        dict set ranges $name [list [tcl::mathfunc::min {*}$ss] [tcl::mathfunc::max {*}$ss] \
+            [tcl::mathfunc::min {*}$ff] [tcl::mathfunc::max {*}$ff]]
     }
     return $ranges
 }
