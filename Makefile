@@ -46,6 +46,9 @@ VARIANT_ENV := OUTLINE=compact CORE_WIDTH=193.536 CORE_HEIGHT=120.96 CHANNEL_TRA
 # The routed trim narrows the wider of the SS and FF spreads, measured by the midpoints that the clock
 # tree check takes (run r24).
 ECO_ENV := CLOCK_TRIM=both CLOCK_TRIM_MIDPOINTS=1
+# The A1 stage's whole-die repair route runs again after a stop on a pin without an access point
+# (DRT-1231), which the routed ECO stage met on this die (run r21).
+A1_ENV := A1_REPAIR_RETRIES=8
 export MODE_SDC_DIR := flow/constraints
 export BUILD_DIR := $(BUILD)
 else
@@ -70,7 +73,7 @@ COMMON := flow/scripts/common.tcl flow/scripts/libraries.tcl $(SDC) $(VARIANT_SD
 
 .PHONY: flow synth floorplan taps pdn scan gplace spares stitch place timing picture congestion ir do-synth \
 	cts grt route spef_route eco eco-route-trial final gds spef timing_final clocks_final picture_final reserve \
-	a1-synth do-a1-synth a1-eco a1-gds a1-spef a1-timing a1
+	a1-synth do-a1-synth a1-eco a1-gds a1-spef a1-timing a1-record a1-picture a1
 
 flow: place timing congestion ir picture timing_final clocks_final picture_final reserve
 
@@ -239,19 +242,33 @@ picture_final: final
 	@$(RUN) picture_final $(BUILD)/final.png $(BUILD)/final.odb flow/scripts/picture.tcl flow/scripts/picture.py flow/scripts/picture.sh -- \
 		flow/scripts/picture.sh $(BUILD) final
 
-# Revision A1: spare and tie cells reconnected on the routed A0 block
-A1 := build/a1
+# Revision A1: spare and tie cells reconnected on a routed block
+# On A0 (build/a1) and, with OUTLINE=compact, on the compact derivative (build/compact/a1), from the same
+# patches, design description and ECO scripts. The speed grade has no revision A1.
+A1 := $(if $(filter compact,$(OUTLINE)),build/compact/a1,build/a1)
 A1_RTL_INPUTS := $(RTL) eco/a1_change1.patch eco/a1_change2.patch
 A1_ECO := eco/a1_eco.tcl eco/a1_common.tcl eco/a1_change1.tcl eco/a1_change2.tcl eco/a1_wires.tcl eco/a1_route_held.tcl \
 	flow/scripts/eco_route.tcl
 A1_OPENROAD := env BUILD_DIR=$(A1) NUM_CORES=$(NUM_CORES) openroad -exit -no_init -threads $(NUM_CORES)
+# Settings of the A1 stage that differ on the compact (A1_ENV, above and in eco/README.rst)
+A1_ENV ?=
+A1_GUARD = $(if $(GRADE),$(error revision A1 is built on A0 and on the compact, not on the $(GRADE) MHz grade))
 
 include eco/a1.mk
 
 # Synthesize the patched RTL again, as the reference of the equivalence check
+# The compact takes the A0 revision's netlist, as the compact itself takes A0's.
+ifeq ($(OUTLINE),compact)
 a1-synth:
-	@BUILD_DIR=$(A1) $(RUN) a1_synth $(A1)/1_synth.v $(A1_RTL_INPUTS) flow/config.mk $(SDC) -- \
+	@$(MAKE) --no-print-directory a1-synth OUTLINE=
+	@mkdir -p $(A1) && BUILD_DIR=$(A1) $(RUN) a1_synth $(A1)/1_synth.v build/a1/1_synth.v -- \
+		cp build/a1/1_synth.v $(A1)/1_synth.v
+else
+a1-synth:
+	$(A1_GUARD)
+	@mkdir -p $(A1) && BUILD_DIR=$(A1) flock $(A1)/synth.lock $(RUN) a1_synth $(A1)/1_synth.v $(A1_RTL_INPUTS) flow/config.mk $(SDC) -- \
 		$(MAKE) --no-print-directory do-a1-synth NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE_CELLS)"
+endif
 
 do-a1-synth: a1-source
 	rm -rf $(A1)/orfs
@@ -260,10 +277,11 @@ do-a1-synth: a1-source
 		NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE_CELLS)" synth
 	cp $(A1)/orfs/results/asap7/genkwa_itp/base/1_2_yosys.v $(A1)/1_synth.v
 
-# Reconnect the spares on a copy of A0's final database and route the changed nets
+# Reconnect the spares on a copy of the base's final database and route the changed nets
 a1-eco: final
+	$(A1_GUARD)
 	@BUILD_DIR=$(A1) $(RUN) a1_eco $(A1)/final.odb $(BUILD)/final.odb $(A1_ECO) $(COMMON) -- \
-		env A0_DB=$(BUILD)/final.odb $(ROUTE_LOCK) $(A1_OPENROAD) eco/a1_eco.tcl
+		env A0_DB=$(BUILD)/final.odb $(A1_ENV) $(ROUTE_LOCK) $(A1_OPENROAD) eco/a1_eco.tcl
 	@grep -E "^a1: ([0-9]+ (nets|violations)|detailed|wrote|joined)" $(A1)/logs/a1_eco.log
 
 a1-gds: a1-eco
@@ -284,9 +302,36 @@ a1-timing: a1-spef
 		env CORNER=FF STAGE=final SPEF=$(A1)/final.spef $(A1_OPENROAD) flow/scripts/report_timing.tcl
 	@grep -h "^timing:" $(A1)/logs/timing_final_ss.log $(A1)/logs/timing_final_ff.log
 
-a1: a1-synth a1-gds a1-timing
+# The change record: spares used, the nets created or extended with their length, slew and slack at SS,
+# and the reserve consumed on the second_valid registers (reports/a1_changes.txt in the revision's folder)
+# The reference length is the plan's figure for A0's longest feed (run r09); nets longer are named.
+A1_LONGEST_REFERENCE_UM := 80
+a1-record: a1-timing timing_final
+	@BUILD_DIR=$(A1) $(RUN) a1_record $(A1)/reports/a1_changes.txt $(A1)/final.odb $(A1)/final.spef \
+		$(A1)/logs/a1_eco.log $(A1)/logs/timing_final_ss.log $(BUILD)/logs/timing_final_ss.log \
+		scripts/report_a1_changes.tcl eco/a1_wires.tcl $(COMMON) -- \
+		env BASE_DIR=$(BUILD) A1_LONGEST_REFERENCE_UM=$(A1_LONGEST_REFERENCE_UM) CORNER=SS $(A1_OPENROAD) \
+		scripts/report_a1_changes.tcl
+	@grep -E "^a1_changes: (spares|nets|reserve|  )" $(A1)/logs/a1_record.log
+
+# The revision's layout with its changed nets and the spares used drawn over the placement
+a1-picture: a1-record
+	@BUILD_DIR=$(A1) $(RUN) a1_picture $(A1)/final.png $(A1)/final.odb $(A1)/reports/a1_changed_nets.txt \
+		flow/scripts/picture.tcl flow/scripts/picture.py flow/scripts/picture.sh eco/a1_wires.tcl -- \
+		env PICTURE_CHANGES=$(A1)/reports/a1_changed_nets.txt flow/scripts/picture.sh $(A1) final
+
+a1: a1-synth a1-gds a1-timing a1-record a1-picture
 
 # GDS XOR of the revisions and the hand-off views of both
+# With OUTLINE=compact the XOR compares the compact's A1 with the compact, and its views go to
+# build/handoff/compact_a1.
+ifeq ($(OUTLINE),compact)
+XOR := build/compact/xor
+XOR_A0 := $(BUILD)/final.gds
+XOR_A1 := $(A1)/final.gds
+A1_BUILD := $(A1)
+A1_HANDOFF := compact_a1
+endif
 include xor.mk
 include handoff.mk
 xor: gds a1-gds

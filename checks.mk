@@ -3,7 +3,8 @@
 SIGNOFF_CONFIG := signoff/genkwa_itp$(if $(VARIANT),_$(VARIANT)).toml
 SIGNOFF_TAG := $(if $(VARIANT),-$(VARIANT))
 SIGNOFF := signoff run $(SIGNOFF_CONFIG)
-SIGNOFF_A1 := signoff run signoff/genkwa_itp_a1.toml
+# Revision A1 of A0, or of the compact derivative with OUTLINE=compact
+SIGNOFF_A1 := signoff run signoff/genkwa_itp$(if $(OUTLINE),_$(OUTLINE))_a1.toml
 CHECK_DB ?= $(BUILD)/9_place.odb
 CHECK_OPENROAD := openroad -exit -no_init -threads 3
 
@@ -22,48 +23,76 @@ bench:
 mutants:
 	$(SIGNOFF) --only coverage,mutants -j 4 --out build/signoff/mutants$(SIGNOFF_TAG)
 
-# Whole sign-off of both revisions: rebuild A0 to GDS, apply the A1 change, run the command and the own checks
-# The own checks run even when the command fails, and make fails if any did. The two command runs go
-# side by side, each with its log in build/, which is printed when both have ended.
-signoff: release-builds
-	@status=0; \
+# Whole sign-off of the five builds: A0 and its A1, the 900 MHz grade, the compact and its A1
+# Two halves that can each run alone (signoff-blocks, signoff-compacts); here they go side by side, the
+# compacts first, and the blocks start once the compact's route has begun, so that the compact's A1 is cut
+# while A0 and the grade route. Detailed routes and A1 stages take turns (ROUTE_LOCK). The own checks run
+# even when the command fails, and make fails if any did. Each half's output goes to its log in build/,
+# printed when both have ended.
+.PHONY: signoff-blocks signoff-compacts
+signoff:
+	@mkdir -p build; status=0; \
+	$(MAKE) --no-print-directory signoff-compacts OUTLINE=compact GRADE= > build/signoff_compacts.log 2>&1 & compacts=$$!; \
+	while [ ! -e build/compact/flow/logs/route.log ] && kill -0 $$compacts 2>/dev/null; do sleep 10; done; \
+	$(MAKE) --no-print-directory signoff-blocks GRADE= OUTLINE= > build/signoff_blocks.log 2>&1 & blocks=$$!; \
+	wait $$compacts || status=1; \
+	wait $$blocks || status=1; \
+	cat build/signoff_compacts.log build/signoff_blocks.log; \
+	exit $$status
+
+# A0, A1 and the 900 MHz grade: builds, the three command runs side by side, then the own checks
+signoff-blocks:
+	@mkdir -p build; status=0; \
+	$(MAKE) --no-print-directory release-blocks || status=1; \
 	$(MAKE) --no-print-directory signoff-run > build/signoff_a0.log 2>&1 & a0=$$!; \
 	$(MAKE) --no-print-directory signoff-run-a1 > build/signoff_a1.log 2>&1 & a1=$$!; \
 	$(MAKE) --no-print-directory signoff-run GRADE=900 > build/signoff_900.log 2>&1 & g900=$$!; \
 	wait $$a0 || status=1; \
 	wait $$a1 || status=1; \
 	wait $$g900 || status=1; \
-	$(MAKE) --no-print-directory signoff-run OUTLINE=compact > build/signoff_compact.log 2>&1 || status=1; \
-	cat build/signoff_a0.log build/signoff_a1.log build/signoff_900.log build/signoff_compact.log; \
+	cat build/signoff_a0.log build/signoff_a1.log build/signoff_900.log; \
 	$(MAKE) --no-print-directory checks CHECK_DB=build/flow/final.odb || status=1; \
 	$(MAKE) --no-print-directory check-port-clocks CTS_DB=build/flow/final.odb || status=1; \
 	$(MAKE) --no-print-directory checks-a1 || status=1; \
 	$(MAKE) --no-print-directory checks-grade GRADE=900 CHECK_DB=build/g900/flow/final.odb || status=1; \
-	$(MAKE) --no-print-directory checks-compact OUTLINE=compact CHECK_DB=build/compact/flow/final.odb || status=1; \
 	exit $$status
 
-# Builds of a release: the compact first, then A0 with A1 beside the 900 MHz grade, in their own build folders
-# Their detailed routes take turns (ROUTE_LOCK). The compact's, the longest, goes first: A0 and the grade
-# start once it has begun, so that the compact's final database is ready while the other two route. Each
-# build's output goes to its log in build/, printed at the end.
-.PHONY: release-builds block-builds grade-builds compact-builds checks-grade checks-compact
-release-builds:
+# The compact and its A1: builds, the two command runs side by side, then the own checks
+# The a1_metal check reads the compact's base as A0's; its figure is listed and does not gate the
+# compact's A1, whose XOR does (doc/design_review.rst, K1).
+signoff-compacts:
 	@mkdir -p build; status=0; \
-	$(MAKE) --no-print-directory compact-builds OUTLINE=compact GRADE= > build/build_compact.log 2>&1 & compact=$$!; \
-	while [ ! -e build/compact/flow/logs/route.log ] && kill -0 $$compact 2>/dev/null; do sleep 10; done; \
+	$(MAKE) --no-print-directory compact-builds OUTLINE=compact GRADE= > build/build_compact.log 2>&1 || status=1; \
+	cat build/build_compact.log; \
+	$(MAKE) --no-print-directory signoff-run OUTLINE=compact > build/signoff_compact.log 2>&1 & compact=$$!; \
+	$(MAKE) --no-print-directory signoff-run-a1 OUTLINE=compact > build/signoff_compact_a1.log 2>&1 & compact_a1=$$!; \
+	wait $$compact || status=1; \
+	wait $$compact_a1 || status=1; \
+	cat build/signoff_compact.log build/signoff_compact_a1.log; \
+	$(MAKE) --no-print-directory checks-compact OUTLINE=compact CHECK_DB=build/compact/flow/final.odb || status=1; \
+	$(MAKE) --no-print-directory checks-a1 OUTLINE=compact || status=1; \
+	$(MAKE) --no-print-directory check-a1-metal OUTLINE=compact CHECK_DB=build/compact/flow/final.odb \
+		|| echo "signoff: the compact's a1_metal figure is listed and does not gate its A1"; \
+	exit $$status
+
+# Builds of A0 with A1 beside the 900 MHz grade, in their own build folders; each build's output goes to
+# its log in build/, printed at the end
+.PHONY: release-blocks block-builds grade-builds compact-builds checks-grade checks-compact
+release-blocks:
+	@mkdir -p build; status=0; \
 	$(MAKE) --no-print-directory block-builds GRADE= OUTLINE= > build/build_block.log 2>&1 & block=$$!; \
 	$(MAKE) --no-print-directory grade-builds GRADE=900 OUTLINE= > build/build_900.log 2>&1 & g900=$$!; \
-	wait $$compact || status=1; \
 	wait $$block || status=1; \
 	wait $$g900 || status=1; \
-	cat build/build_compact.log build/build_block.log build/build_900.log; \
+	cat build/build_block.log build/build_900.log; \
 	exit $$status
 
 block-builds: gds timing_final clocks_final reserve picture_final a1 xor handoff
 
 grade-builds: gds timing_final clocks_final picture_final handoff-grade
 
-compact-builds: gds timing_final clocks_final reserve picture_final handoff-compact
+# The compact, then its A1 cut from the compact's final database, with the views of both
+compact-builds: gds timing_final clocks_final reserve picture_final handoff-compact a1 handoff-a1
 
 # Own checks of a speed grade's final database
 checks-grade:
@@ -104,16 +133,25 @@ signoff-record:
 signoff-record-a1:
 	$(SIGNOFF_A1) -j 8 --record
 
-# Own checks of the A1 database
-# The RTL check (x_reset) reads A0's sources, and the A1 metal check judges A0's reserves before they are
-# used, so for A1 the GDS XOR against A0 stands in for it.
+# Own checks of the A1 database, on A0 or with OUTLINE=compact on the compact
+# The reset check runs on the patched sources. The A1 metal check judges the base's reserves before they
+# are used, so for A1 the GDS XOR against its base stands in for it. The compact's A1 also takes the
+# compact's clock tree check, on its own extracted wires.
 checks-a1:
 	@status=0; \
-	for check in check-floorplan check-scan check-spares check-slvt check-scan-shift xor xor-bad; do \
+	for check in check-floorplan check-scan check-spares check-slvt check-x-reset-a1 check-scan-shift xor xor-bad; do \
 		$(MAKE) --no-print-directory $$check CHECK_DB=$(A1)/final.odb || status=1; \
 	done; \
 	$(MAKE) --no-print-directory check-port-clocks CTS_DB=$(A1)/final.odb || status=1; \
+	$(if $(OUTLINE),$(MAKE) --no-print-directory check-clock-tree CLOCK_TREE_DB=$(A1)/final.odb \
+		CLOCK_TREE_SPEF=$(A1)/final.spef CLOCK_TREE_OUT=$(A1)/clock_tree || status=1;) \
 	exit $$status
+
+# The reset check on the A1 sources, patched into a copy of its own so that no build's sources change
+.PHONY: check-x-reset-a1
+check-x-reset-a1:
+	scripts/a1_source.sh build/checks/x_reset_a1$(SIGNOFF_TAG)/src eco/a1_change1.patch eco/a1_change2.patch > /dev/null
+	scripts/sim_x_reset.sh build/checks/x_reset_a1$(SIGNOFF_TAG)/src/rtl build/checks/x_reset_a1$(SIGNOFF_TAG)
 
 # Constraints and taps on the placed database
 early: place
@@ -190,8 +228,10 @@ a1-metal-trial: final
 	env TRIAL_SOURCE_DB=$(A1_CHECK_DB) TRIAL_DB=build/a1check/pad_trial.odb $(CHECK_OPENROAD) scripts/trial_pad_fit.tcl
 	env CHECK_DB=build/a1check/pad_trial.odb $(CHECK_OPENROAD) scripts/check_a1_metal.tcl
 
+# Each configuration's checks write to folders of their own, since the two halves of make signoff can
+# run their checks at the same time
 check-x-reset:
-	scripts/sim_x_reset.sh
+	scripts/sim_x_reset.sh rtl build/checks/x_reset$(SIGNOFF_TAG)
 
 # A1 reserve: both second_valid registers keep 180 ps of setup slack at SS in the final timing
 .PHONY: check-reserve check-reserve-bad
@@ -208,10 +248,10 @@ check-reserve-bad: timing_final
 	else echo "CHECK reserve_bad FAIL: the check passed the copy at 179.9 ps"; exit 1; fi
 
 check-scan-shift: place
-	scripts/sim_scan_shift.sh $(CHECK_DB)
+	scripts/sim_scan_shift.sh $(CHECK_DB) build/checks/scan_shift$(SIGNOFF_TAG)
 
 check-port-clocks:
-	scripts/report_port_clocks.sh $(CTS_DB)
+	scripts/report_port_clocks.sh $(CTS_DB) build/checks/port_clocks$(SIGNOFF_TAG)
 
 check-cases: place
 	tests/cases/run_cases.sh
@@ -258,4 +298,4 @@ feed-points: pdn
 .PHONY: check-clock-tree
 check-clock-tree:
 	env CLOCK_TREE_SPEF=$(CLOCK_TREE_SPEF) scripts/report_clock_tree.sh $(or $(CLOCK_TREE_DB),$(BUILD)/10_cts.odb) \
-		$(CURDIR)/$(BUILD)/clock_tree
+		$(CURDIR)/$(or $(CLOCK_TREE_OUT),$(BUILD)/clock_tree)

@@ -10,13 +10,14 @@ HANDOFF_VIEWS := genkwa_itp_ss.lib genkwa_itp_ff.lib genkwa_itp_func.sdc genkwa_
 	genkwa_itp.v genkwa_itp.spef genkwa_itp.gds genkwa_itp.odb
 A0_BUILD ?= build/flow
 A1_BUILD ?= build/a1
+A1_HANDOFF ?= a1
 XOR ?= build/xor
 ECO_FILES = $(sort $(wildcard eco/*.tcl eco/*.patch))
 
 .PHONY: handoff handoff-a0 handoff-a1 handoff-grade handoff-compact
 
 # Check that A1 is built
-# A1 is made elsewhere into build/a1, so its absence stops the target before anything runs.
+# A1 is made elsewhere (build/a1, or build/compact/a1), so its absence stops the target before anything runs.
 define handoff_a1_inputs
 	@missing=""; \
 	for file in $(A1_BUILD)/final.odb $(A1_BUILD)/final.spef $(A1_BUILD)/final.gds; do \
@@ -55,17 +56,17 @@ define handoff_complete
 	echo "handoff: $(1) complete in $(HANDOFF)/$(1), $(words $(2)) files"
 endef
 
-# A1 with its XOR report and ECO scripts
+# A1 with its XOR report and ECO scripts, in build/handoff/a1, or for the compact's A1 in compact_a1
 define handoff_a1
 	$(if $(value xor_a1),,$(error the A1 hand-off needs xor.mk for the XOR report))
 	$(handoff_a1_inputs)
 	$(xor_a1)
-	$(call handoff_views,$(A1_BUILD),a1)
-	@rm -rf $(HANDOFF)/a1/eco
-	@mkdir -p $(HANDOFF)/a1/eco
-	@cp $(ECO_FILES) $(HANDOFF)/a1/eco/
-	@cp $(XOR)/a1_xor.txt $(HANDOFF)/a1/a1_xor.txt
-	$(call handoff_complete,a1,$(HANDOFF_VIEWS) a1_xor.txt $(ECO_FILES))
+	$(call handoff_views,$(A1_BUILD),$(A1_HANDOFF))
+	@rm -rf $(HANDOFF)/$(A1_HANDOFF)/eco
+	@mkdir -p $(HANDOFF)/$(A1_HANDOFF)/eco
+	@cp $(ECO_FILES) $(HANDOFF)/$(A1_HANDOFF)/eco/
+	@cp $(XOR)/a1_xor.txt $(HANDOFF)/$(A1_HANDOFF)/a1_xor.txt
+	$(call handoff_complete,$(A1_HANDOFF),$(HANDOFF_VIEWS) a1_xor.txt $(ECO_FILES))
 endef
 
 handoff:

@@ -1,8 +1,8 @@
-# Genkwa-ITP GDS XOR of A0 and A1
+# Genkwa-ITP GDS XOR of a revision A1 against its base (A0, or the compact with OUTLINE=compact)
 
 RUN ?= flow/scripts/run_stage.sh
 PYTHON_EXE ?= python3
-XOR := build/xor
+XOR ?= build/xor
 A0_BUILD ?= build/flow
 A1_BUILD ?= build/a1
 XOR_A0 ?= $(A0_BUILD)/final.gds
@@ -23,7 +23,7 @@ endef
 xor:
 	$(xor_a1)
 
-# The XOR on a copy of A0 with one M1 shape moved by 36 nm
+# The XOR on a copy of the base with one M1 shape moved by 36 nm
 # The target succeeds only when the XOR fails and names M1.
 xor-bad:
 	@mkdir -p $(XOR)

@@ -15,16 +15,7 @@ A1_JOBS := 4
 
 # Fresh copy, then each patch in order; a reject, fuzz or offset stops the build
 a1-source:
-	rm -rf $(A1_SRC)
-	mkdir -p $(A1_SRC)
-	cp -R rtl tb $(A1_SRC)/
-	@set -e; for p in $(A1_PATCHES); do \
-		echo "a1-source: $$p"; \
-		log=$$(patch -p1 -d $(A1_SRC) --batch --forward --fuzz=0 --reject-file=- --no-backup-if-mismatch < $$p) \
-			|| { echo "$$log"; echo "a1-source: $$p does not apply" >&2; exit 1; }; \
-		echo "$$log"; \
-		if echo "$$log" | grep -qiE "fuzz|offset"; then echo "a1-source: $$p applies only with fuzz or offset" >&2; exit 1; fi; \
-	done
+	scripts/a1_source.sh $(A1_SRC) $(A1_PATCHES)
 
 # Design description and every bench run on the A1 sources
 a1-bench: a1-source

@@ -77,8 +77,10 @@ if {[file exists $drc_report]} {
     close $report
 }
 puts "a1: $markers violations left"
+# The repair route below takes every net with its wire and must end clean, so markers left here, such as
+# a changed wire too close to a held supply shape, are handed to it and listed.
 if {$markers} {
-    error "a1: the route left $markers violations, see $drc_report"
+    puts "a1: the held route hands $markers violations to the repair route, see $drc_report"
 }
 
 # Take the routed wires back and release the held ones
@@ -140,9 +142,13 @@ foreach net [$block getNets] {
 puts "a1: repair route, [llength $cut] nets with a cut end on a pin routed again, [dict size $rules] rules cleared"
 set repair_report $build_dir/reports/a1_repair_drc.rpt
 set repair_start [clock seconds]
-detailed_route -droute_end_iter 30 -save_guide_updates \
-    -via_in_pin_bottom_layer M1 -via_in_pin_top_layer M1 \
-    -output_drc $repair_report -verbose 1
+# With A1_REPAIR_RETRIES above 0 (the compact), a route that stops on a pin without an access point
+# (DRT-1231) runs again after the named pins' nets lose their wires (flow/scripts/eco_route.tcl).
+set retries [expr {[info exists ::env(A1_REPAIR_RETRIES)] ? $::env(A1_REPAIR_RETRIES) : 0}]
+set cleared [route_with_retries $repair_report $retries -via_in_pin_bottom_layer M1 -via_in_pin_top_layer M1]
+if {[llength $cleared]} {
+    puts "a1: the repair route cleared the wires of [llength $cleared] nets after DRT-1231: [join $cleared {, }]"
+}
 dict for {name rule} $rules {
     [$block findNet $name] setNonDefaultRule $rule
 }

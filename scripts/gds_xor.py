@@ -1,6 +1,7 @@
 """Genkwa-ITP GDS XOR"""
 
 import collections
+import hashlib
 import os
 import re
 import sys
@@ -20,6 +21,14 @@ BASE = {
 }
 METAL = {f"M{n}" for n in range(2, 10)} | {f"V{n}" for n in range(1, 10)}
 PURPOSES = {"drawing": "", "pin": ".PIN", "label": ".LABEL", "net": ".NET", "blockage": ".BLOCKAGE"}
+
+
+def file_md5(path):
+    digest = hashlib.md5()
+    with open(path, "rb") as stream:
+        for block in iter(lambda: stream.read(1 << 20), b""):
+            digest.update(block)
+    return digest.hexdigest()
 
 
 def fail(message):
@@ -194,7 +203,13 @@ if only_first or only_second:
 # Write the table
 header = ("layer", "gds", "class", "polygons", "area_um2", "labels", "result")
 widths = [max(len(str(row[column])) for row in rows + [header]) for column in range(len(header))]
-lines = [f"GDS XOR of {TOP}", f"A: {first_path}", f"B: {second_path}", ""]
+lines = [f"GDS XOR of {TOP}", f"A: {first_path}", f"B: {second_path}"]
+# Name each stream and the DEF beside it by md5, so that the report says which databases it compared
+for tag, path in (("A", first_path), ("B", second_path)):
+    def_path = os.path.join(os.path.dirname(path), "final.def")
+    lines.append(f"{tag} md5: gds {file_md5(path)}, final.def "
+                 f"{file_md5(def_path) if os.path.isfile(def_path) else 'absent'}")
+lines.append("")
 lines += ["  ".join(str(value).ljust(width) for value, width in zip(row, widths)).rstrip() for row in [header] + rows]
 lines += ["", f"placed cells: {sum(first_placed.values())} in A, {sum(second_placed.values())} in B, "
           f"{sum(only_first.values())} only in A, {sum(only_second.values())} only in B"]
@@ -206,7 +221,7 @@ changed = sum(1 for row in rows if row[-1] == "differs")
 verdict = f"CHECK gds_xor FAIL: {'; '.join(failures)}" if failures else \
     f"CHECK gds_xor PASS: no difference through M1, placements match, {changed} metal layers differ"
 lines += [f"run time: {time.time() - start:.1f} s", verdict]
-print("\n".join(lines[4:]))
+print("\n".join(lines[3:]))
 with open(report_path, "w") as report:
     report.write("\n".join(lines) + "\n")
 sys.exit(1 if failures else 0)

@@ -128,10 +128,14 @@ proc nets_with_cut_pin_ends {} {
 
 # Route in detail, and again after a pin without an access point
 # On a dense block the router can stop with DRT-1231 on pins of nets that the ECO did not touch.
-# With ECO_ROUTE_RETRIES above 0, the nets of the pins that the router named in the stage's log
-# lose their wires and the route runs again, up to that many times.
-proc route_with_retries {drc_report} {
-    set retries [expr {[info exists ::env(ECO_ROUTE_RETRIES)] ? $::env(ECO_ROUTE_RETRIES) : 0}]
+# With retries above 0 (ECO_ROUTE_RETRIES unless given), the nets of the pins that the router named in
+# the stage's log lose their wires and the route runs again, up to that many times. Further arguments
+# go to detailed_route. The result is the list of nets that lost their wires.
+proc route_with_retries {drc_report {retries {}} args} {
+    if {$retries eq ""} {
+        set retries [expr {[info exists ::env(ECO_ROUTE_RETRIES)] ? $::env(ECO_ROUTE_RETRIES) : 0}]
+    }
+    set cleared {}
     if {$retries > 0} {
         set log [file readlink /proc/[pid]/fd/1]
     }
@@ -139,8 +143,9 @@ proc route_with_retries {drc_report} {
         if {$retries > 0} {
             set offset [file size $log]
         }
-        if {![catch {detailed_route -droute_end_iter 30 -save_guide_updates -output_drc $drc_report -verbose 1} message]} {
-            return
+        if {![catch {detailed_route -droute_end_iter 30 -save_guide_updates -output_drc $drc_report -verbose 1 {*}$args} \
+                message]} {
+            return $cleared
         }
         if {$attempt >= $retries || ![string match *DRT-1231* $message]} {
             error $message
@@ -166,6 +171,7 @@ proc route_with_retries {drc_report} {
             if {[$net getWire] ne "NULL"} {
                 odb::dbWire_destroy [$net getWire]
             }
+            lappend cleared $name
         }
         puts "eco: route attempt [expr {$attempt + 1}] stopped on pins without access points, [dict size $nets] nets lose their wires"
     }

@@ -19,6 +19,9 @@ COLORS = {
     "spare": 0xffffff,
     "top": 0xa0a0a0,
     "pin": 0xff3030,
+    "a1_extended": 0x00ffff,
+    "a1_created": 0xffff00,
+    "a1_spare": 0xff00ff,
 }
 FRAMED = {"die", "core", "blockage"}
 WIDTH = 1600
@@ -82,7 +85,7 @@ def main():
     rows = int(numpy.ceil((die[3] - die[1]) / step))
     area = numpy.zeros((columns, rows))
     for name, box in shapes:
-        if name in ("die", "core", "blockage", "macro", "pin"):
+        if name in ("die", "core", "blockage", "macro", "pin") or name.startswith("a1_"):
             continue
         column = min(int((0.5 * (box[0] + box[2]) - die[0]) / step), columns - 1)
         row = min(int((0.5 * (box[1] + box[3]) - die[1]) / step), rows - 1)

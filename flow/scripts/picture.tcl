@@ -39,5 +39,43 @@ foreach bterm [$block getBTerms] {
         puts $out "pin [box_um [$bpin getBBox]]"
     }
 }
+
+# A revision's change over the placement: with PICTURE_CHANGES naming a list of "created NET",
+# "extended NET" and "spare INST" lines, the wires of those nets and the spares used
+if {[info exists ::env(PICTURE_CHANGES)]} {
+    source eco/a1_wires.tcl
+    set dbu [$block getDbUnitsPerMicron]
+    set changes [open $::env(PICTURE_CHANGES)]
+    set drawn 0
+    while {[gets $changes line] >= 0} {
+        if {![regexp {^(\S+) (\S+)$} $line -> kind name]} {
+            error "picture: cannot read '$line'"
+        }
+        if {$kind eq "spare"} {
+            set inst [$block findInst $name]
+            if {$inst eq "NULL"} {
+                error "picture: no spare $name"
+            }
+            puts $out "a1_spare [box_um [$inst getBBox]]"
+            incr drawn
+            continue
+        }
+        set net [$block findNet $name]
+        if {$net eq "NULL" || $kind ni {created extended}} {
+            error "picture: cannot draw '$line'"
+        }
+        foreach shape [read_wire $net] {
+            if {[lindex $shape 0] ne "segment"} continue
+            lassign $shape - - - x1 y1 - x2 y2
+            # Drawn 0.4 um wide, so that a wire shows at the picture's scale
+            puts $out [format "a1_%s %.3f %.3f %.3f %.3f" $kind [expr {min($x1, $x2) / double($dbu) - 0.2}] \
+                [expr {min($y1, $y2) / double($dbu) - 0.2}] [expr {max($x1, $x2) / double($dbu) + 0.2}] \
+                [expr {max($y1, $y2) / double($dbu) + 0.2}]]
+        }
+        incr drawn
+    }
+    close $changes
+    puts "picture: $drawn changed nets and spares drawn"
+}
 close $out
 puts "picture: wrote $build_dir/${stage}_shapes.txt"

@@ -105,6 +105,26 @@ run_case() {
             fi
             expect_failure $name "FAULT lookup0_resp_valid is x" scripts/sim_x_reset.sh "$build/$name/rtl" "$build/$name/sim"
             ;;
+        x_reset_a1_unreset_second_valid)
+            # The reset check on the A1 sources (check-x-reset-a1): the patches applied to a copy, then the
+            # reset of lookupN_resp_second_valid dropped from the patched lookup port
+            mkdir -p "$build/$name"
+            if ! scripts/a1_source.sh "$build/$name/src" eco/a1_change1.patch eco/a1_change2.patch \
+                    > "$build/$name/patch.log" 2>&1; then
+                echo "case $name: the A1 patches do not apply, see $build/$name/patch.log"
+                wrong=$((wrong + 1))
+                return
+            fi
+            cp "$build/$name/src/rtl/itp_lookup_port.v" "$build/$name/patched_lookup_port.v"
+            sed -i '/if (reset) begin/,/end else begin/{/resp_second_valid_q <= 1.b0;/d}' "$build/$name/src/rtl/itp_lookup_port.v"
+            if cmp -s "$build/$name/patched_lookup_port.v" "$build/$name/src/rtl/itp_lookup_port.v"; then
+                echo "case $name: the RTL edit found nothing to change"
+                wrong=$((wrong + 1))
+                return
+            fi
+            expect_failure $name "FAULT lookup0_resp_second_valid is x" scripts/sim_x_reset.sh "$build/$name/src/rtl" \
+                "$build/$name/sim"
+            ;;
         scan_shift_enable_low)
             # Tie the scan enable of the 1000th scan flop low, which the connection trace cannot see
             mkdir -p "$build/$name"
@@ -144,7 +164,7 @@ run_case() {
 
 all=(floorplan_pin_east floorplan_macro_unmirrored floorplan_cell_in_keepout floorplan_wire_m8 scan_unstitched
      spares_slvt spares_group_removed slvt_over_cap
-     x_reset_unreset_flop scan_shift_enable_low port_clocks_no_tree model_order_limit)
+     x_reset_unreset_flop x_reset_a1_unreset_second_valid scan_shift_enable_low port_clocks_no_tree model_order_limit)
 [ -f "$source_db" ] || { echo "missing $source_db"; exit 1; }
 for name in "${@:-${all[@]}}"; do
     run_case "$name"
