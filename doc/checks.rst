@@ -37,7 +37,8 @@ spares      ``CHECK_DB=build/flow/9_place.odb openroad -exit -no_init -threads 3
             scripts/check_spares.tcl``
 slvt        ``CHECK_DB=build/flow/9_place.odb openroad -exit -no_init -threads 3               1 s
             scripts/check_slvt.tcl``
-x_reset     ``scripts/sim_x_reset.sh [RTL_DIR] [OUTPUT_DIR]``                                  1 s
+x_reset     ``scripts/sim_x_reset.sh [RTL_DIR] [OUTPUT_DIR]``; ``make check-x-reset-a1`` runs  1 s
+            it on a patched copy of the A1 sources
 scan_shift  ``scripts/sim_scan_shift.sh [DATABASE] [OUTPUT_DIR]``                              35 s
 port_clocks ``scripts/report_port_clocks.sh DATABASE [OUTPUT_DIR]``                            40 s
 clock_tree  ``CLOCK_TREE_SPEF=SPEF scripts/report_clock_tree.sh DATABASE [OUTPUT_DIR]``          60 s
@@ -45,7 +46,10 @@ a1_metal    ``CHECK_DB=build/flow/final.odb openroad -exit -no_init -threads 3  
             scripts/check_a1_metal.tcl``
 =========== ================================================================================== =======
 
-Output goes to ``build/checks/``. ``tests/cases/run_cases.sh`` builds the
+Output goes to ``build/checks/``, in a folder of each configuration's own
+(``scan_shift-compact``, ``x_reset_a1-compact`` and so on), since the two
+halves of ``make signoff`` can run their checks at the same time.
+``tests/cases/run_cases.sh`` builds the
 broken inputs of *Broken inputs* below and shows that each check fails on its
 own broken item.
 
@@ -502,6 +506,9 @@ slvt_over_cap               every third LVT or RVT logic cell swapped to   ``CHE
                             SLVT                                           27.81% of the standard cells, above 25%``
 x_reset_unreset_flop        RTL copy without the reset of                  ``CHECK x_reset FAIL: lookup0_resp_valid is x at
                             ``resp_valid_q``                               20.001 ns``
+x_reset_a1_second_valid     the A1 sources (``scripts/a1_source.sh``,      ``CHECK x_reset FAIL: lookup0_resp_second_valid is x
+                            both change patches) without the reset of      at 20.001 ns``
+                            ``resp_second_valid_q``
 scan_shift_enable_low       SE of the 1000th scan flop in the netlist      ``CHECK scan_shift FAIL: chain 3 length 357, walking
                             tied low, which the connection trace cannot    one after -1 cycles, 1029 of 1029 samples wrong``
                             see

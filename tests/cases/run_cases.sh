@@ -105,7 +105,7 @@ run_case() {
             fi
             expect_failure $name "FAULT lookup0_resp_valid is x" scripts/sim_x_reset.sh "$build/$name/rtl" "$build/$name/sim"
             ;;
-        x_reset_a1_unreset_second_valid)
+        x_reset_a1_second_valid)
             # The reset check on the A1 sources (check-x-reset-a1): the patches applied to a copy, then the
             # reset of lookupN_resp_second_valid dropped from the patched lookup port
             mkdir -p "$build/$name"
@@ -164,7 +164,7 @@ run_case() {
 
 all=(floorplan_pin_east floorplan_macro_unmirrored floorplan_cell_in_keepout floorplan_wire_m8 scan_unstitched
      spares_slvt spares_group_removed slvt_over_cap
-     x_reset_unreset_flop x_reset_a1_unreset_second_valid scan_shift_enable_low port_clocks_no_tree model_order_limit)
+     x_reset_unreset_flop x_reset_a1_second_valid scan_shift_enable_low port_clocks_no_tree model_order_limit)
 [ -f "$source_db" ] || { echo "missing $source_db"; exit 1; }
 for name in "${@:-${all[@]}}"; do
     run_case "$name"
