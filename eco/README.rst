@@ -24,13 +24,19 @@ File                    Content
 ``a1_route_held.tcl``   Route of the changed nets beside the held wiring
 ======================= ==========================================================
 
+The change record and the picture use ``scripts/report_a1_changes.tcl`` and
+``flow/scripts/picture.tcl``, and the patched copy is made by
+``scripts/a1_source.sh``.
+
 Build
 -----
 
 ``make a1`` synthesizes the patched RTL (the reference of the equivalence
 check), applies both changes to a copy of A0's final database in ``build/a1``,
-streams its GDS and extracts it. ``make xor`` compares the two GDS files, and
-``make signoff`` builds and signs off both revisions.
+streams its GDS, extracts it, and writes the change record
+(``reports/a1_changes.txt``, ``make a1-record``) and a picture of the change
+over the placement (``final.png``, ``make a1-picture``). ``make xor`` compares
+the two GDS files, and ``make signoff`` builds and signs off every build.
 
 How the change is made
 ----------------------
@@ -73,3 +79,53 @@ whole block is then routed once more with every net keeping its wire, as in
 the routed ECO stage. The nets that this repair moves get their pads fitted
 in the same way, against A0's own pads. ``make xor`` then checks the whole
 GDS.
+
+The change record
+-----------------
+
+``scripts/report_a1_changes.tcl`` reads the revision's database and SPEF at
+SS with the func constraints, and its A1 stage log. It lists each spare used
+with its kind, Vt, group and distance from its target point, and each net
+that the change creates or extends with its routed length, its worst slew at
+SS and its worst setup slack. It names every such net longer than 80 um (the
+plan's figure for A0's longest feed) and every one at or over 0.32 ns of
+slew, and gives the reserve consumed on each second_valid register, from the
+final SS timing of the base and of the revision. The distance chooses spares
+only; the length and slew are what a spare's wire costs. The slew limit itself
+is judged by the sign-off command. ``scripts/def_net_diff.py`` names the nets
+whose routing the repair route moved.
+
+Revision A1 of the compact
+--------------------------
+
+``OUTLINE=compact`` on ``a1``, ``xor``, ``handoff-a1``, ``checks-a1`` and
+``signoff-run-a1`` makes and judges the compact's A1 in ``build/compact/a1``,
+from the same patches, design description and scripts, cut from the
+compact's ``final.odb``. Its configuration is
+``signoff/genkwa_itp_compact_a1.toml`` (``genkwa_itp-compact-a1``): the
+compact's limits and feed points, the patched sources, a frozen check
+against the compact's final database, and no cell added, moved or resized.
+The reference netlist of its equivalence is A1's (``build/a1/1_synth.v``),
+as the compact takes A0's netlist.
+
+The scripts find registers, nets, claim gates and spares by query, so nothing
+in them names a place or an instance of either die. What differs for the
+compact is one setting of the stage, ``A1_REPAIR_RETRIES=8`` (``A1_ENV`` in
+the ``Makefile``): the repair route runs again after a stop on a pin without
+an access point (``DRT-1231``), with the named pins' nets cleared, since the
+compact's routed ECO stage met such stops (run r21). On a copy of run r24's
+compact the trial (run r25) needed no retry.
+
+On the compact the held route may leave a marker that it cannot clear beside
+the held wiring: in run r25 two M3 spacings between a new wire and a VSS
+shape of the grid. The stage hands such markers to the repair route and
+lists them; the repair route must end clean, or the stage stops. On A0 the
+held route ends clean, and A1 on A0 gives the same ``final.def`` as before.
+
+The repair route also writes every segment of the clock nets that carry the
+tree's non-default rule at the default width (``TAPER``), on A0 as on the
+compact: their paths stay, but A1's clock wires are narrower than its base's
+(3,259 segments on A0, 3,590 on the compact in run r25). A1's timing and the
+compact A1's clock tree check read them from A1's own extraction. This is not
+changed, since A1 on A0 stays byte for byte as released.
+

@@ -71,3 +71,21 @@ genkwa_itp-compact,setup_slack_ns,0.222205
 genkwa_itp-compact,synth_cells,21039
 genkwa_itp-compact,timed_endpoints,28746
 genkwa_itp-compact,wire_length_um,394983
+genkwa_itp-compact-a1,bench_cycles,7288
+genkwa_itp-compact-a1,bench_lookup_latency_cycles,6
+genkwa_itp-compact-a1,bench_predictions_per_cycle,2
+genkwa_itp-compact-a1,bench_workload_end_ns,8504.5
+genkwa_itp-compact-a1,bench_workload_start_ns,4078.1
+genkwa_itp-compact-a1,cell_area_um2,4682.7
+genkwa_itp-compact-a1,core_area_um2,23410.1
+genkwa_itp-compact-a1,die_area_um2,24787.4
+genkwa_itp-compact-a1,excepted_endpoints,172
+genkwa_itp-compact-a1,exceptions,10
+genkwa_itp-compact-a1,hold_slack_ns,0.008742
+genkwa_itp-compact-a1,max_delays_ns,1.25
+genkwa_itp-compact-a1,period_ns,1.25
+genkwa_itp-compact-a1,power_mw,57.522
+genkwa_itp-compact-a1,setup_slack_ns,0.221865
+genkwa_itp-compact-a1,synth_cells,20690
+genkwa_itp-compact-a1,timed_endpoints,28754
+genkwa_itp-compact-a1,wire_length_um,395697
