@@ -58,19 +58,19 @@ genkwa_itp-compact,bench_lookup_latency_cycles,6
 genkwa_itp-compact,bench_predictions_per_cycle,2
 genkwa_itp-compact,bench_workload_end_ns,8476.9
 genkwa_itp-compact,bench_workload_start_ns,4078.1
-genkwa_itp-compact,cell_area_um2,4682.7
+genkwa_itp-compact,cell_area_um2,4681.1
 genkwa_itp-compact,core_area_um2,23410.1
 genkwa_itp-compact,die_area_um2,24787.4
 genkwa_itp-compact,excepted_endpoints,172
 genkwa_itp-compact,exceptions,10
-genkwa_itp-compact,hold_slack_ns,0.008762
+genkwa_itp-compact,hold_slack_ns,0.005864
 genkwa_itp-compact,max_delays_ns,1.25
 genkwa_itp-compact,period_ns,1.25
-genkwa_itp-compact,power_mw,57.5319
-genkwa_itp-compact,setup_slack_ns,0.222205
+genkwa_itp-compact,power_mw,57.5169
+genkwa_itp-compact,setup_slack_ns,0.215742
 genkwa_itp-compact,synth_cells,21039
 genkwa_itp-compact,timed_endpoints,28746
-genkwa_itp-compact,wire_length_um,394983
+genkwa_itp-compact,wire_length_um,396347
 genkwa_itp-compact-a1,bench_cycles,7288
 genkwa_itp-compact-a1,bench_lookup_latency_cycles,6
 genkwa_itp-compact-a1,bench_predictions_per_cycle,2
