@@ -76,16 +76,16 @@ genkwa_itp-compact-a1,bench_lookup_latency_cycles,6
 genkwa_itp-compact-a1,bench_predictions_per_cycle,2
 genkwa_itp-compact-a1,bench_workload_end_ns,8504.5
 genkwa_itp-compact-a1,bench_workload_start_ns,4078.1
-genkwa_itp-compact-a1,cell_area_um2,4682.7
+genkwa_itp-compact-a1,cell_area_um2,4681.1
 genkwa_itp-compact-a1,core_area_um2,23410.1
 genkwa_itp-compact-a1,die_area_um2,24787.4
 genkwa_itp-compact-a1,excepted_endpoints,172
 genkwa_itp-compact-a1,exceptions,10
-genkwa_itp-compact-a1,hold_slack_ns,0.008742
+genkwa_itp-compact-a1,hold_slack_ns,0.005912
 genkwa_itp-compact-a1,max_delays_ns,1.25
 genkwa_itp-compact-a1,period_ns,1.25
-genkwa_itp-compact-a1,power_mw,57.522
-genkwa_itp-compact-a1,setup_slack_ns,0.221865
+genkwa_itp-compact-a1,power_mw,57.5067
+genkwa_itp-compact-a1,setup_slack_ns,0.215628
 genkwa_itp-compact-a1,synth_cells,20690
 genkwa_itp-compact-a1,timed_endpoints,28754
-genkwa_itp-compact-a1,wire_length_um,395697
+genkwa_itp-compact-a1,wire_length_um,397048
