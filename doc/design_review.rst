@@ -331,3 +331,71 @@ records and its own budgets (*Genkwa-ITP floorplan*, *Compact derivative*).
      - the IR drop check of the compact's sign-off: 2.33% (16.3 mV) at the
        12 derived points a net in run r21, 2.32% (16.3 mV) in release 1.2
        (run r23)
+
+Compact A1 review
+-----------------
+
+The plan of revision A1 on the compact derivative was broken against the
+compact's records and A0's A1 (*Genkwa-ITP specification*, *Compact
+derivative*, and ``eco/README.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - K1
+     - After the held route of the changed nets, A1 runs one whole-die
+       incremental detailed route with every net keeping its wire (40
+       violations at its start on A0, run r09b). The compact's routed ECO
+       stage stopped with ``DRT-1231`` in a route of that kind, nine times
+       (run r21). The plan checked only the held route, so the A1 stage
+       could stop with no compact A1 database.
+     - high
+     - The A1 stage runs first on a copy of the routed compact, and both
+       routes are judged by their logs. The held route's remaining markers
+       are handed to the repair route, which must end clean, and the repair
+       route runs again after a ``DRT-1231`` stop with the named pins' nets
+       cleared (``A1_REPAIR_RETRIES=8``, compact only). The fallback of a
+       second held session was not needed.
+     - run r25 (``runs/r25_compact_a1_trial.rst``): the held route left 2
+       markers against a VSS shape in its first attempt, and with the change
+       the repair route went from 43 violations to 0 in 805 s with no
+       ``DRT-1231``, and no V1 pad changed M1; release 1.3's compact A1 stage
+       (run r26, ``runs/r26_release.rst``): the held route handed 4 markers
+       on, the repair route went from 68 to 0 in 1,180 s with no
+       ``DRT-1231``, and no V1 pad changed M1
+   * - K2
+     - Release 1.2's compact (``final.def`` ``e1a47ba4``, four trim swaps)
+       differs from the one with the trim on the check's midpoints (run r24,
+       three swaps) in its clock cells' Vt layers, so an A1 cut from the
+       latter is no metal-only change of the former, and the plan did not
+       say which compact stands.
+     - high
+     - Release 1.3 reissues the compact with the trim and supersedes
+       release 1.2's compact; no revision is cut from ``e1a47ba4``. The XOR
+       report names both databases by md5.
+     - run r26: the compact's ``final.def`` is ``97d8c1b3…`` (neither
+       release 1.2's nor run r24's; the compact's route does not repeat, see
+       the record), the XOR report names it as its base, and the compact's
+       own checks ran on it, the clock tree at SS and FF among them
+   * - K3
+     - The spare selection's distance (spare to target point) was read as
+       a limit on the wire a spare joins. On A0 two per-port NAND2 near
+       their target points were fed over about 80 um and failed slew at
+       0.3729 and 0.3726 ns (run r09).
+     - low
+     - The distance chooses spares only. ``make a1-record`` lists, for each
+       net the change creates or extends, its routed length, worst slew at
+       SS against 0.32 ns and setup slack, and names the nets longer than
+       80 um.
+     - the change record of run r25 (worst slew 0.2692 ns; ``core_reset``
+       125.7 um at 0.1376 ns and ``u_lookup_port1/_0425_`` 80.5 um at
+       0.2136 ns over 80 um), the change record of run r26 (worst slew 0.2569
+       ns; three nets over 80 um, the longest ``core_reset`` at 123.0 um and
+       0.1359 ns), and the slew check of the sign-off command on
+       ``genkwa_itp-compact-a1`` (0 pins over 0.32 ns in run r25)

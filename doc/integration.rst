@@ -363,7 +363,9 @@ below are from run r23, the compact's build in release 1.2 (commit
 sign-off record was written at commit ``7fef3aa``. It gives SIGNOFF PASS
 under the release bars; its clock tree reads 41.0 ps of skew at FF by the
 project's check, 1.0 ps over the aim (see *Genkwa-ITP README*, *Status*).
-The hand-off views are those of that database.
+The hand-off views are those of that database. Release 1.3
+supersedes this compact; its figures are in *Revision A1 of the compact*
+below.
 
 =============================== ============================== ==============================
 Item                            A0 (release 1.0)               Compact (run r23)
@@ -405,3 +407,39 @@ draws about 82 mA on each net at 0.7 V, about 6.8 mA a feed point, against
 5.5 mA for A0, so you must land the chip grid at these points or more
 densely. The SRAM figures rest on the macro's typical-only view, and power
 and IR drop on the specification's 4 mW per SRAM, so they are estimates.
+
+Revision A1 of the compact
+--------------------------
+
+Release 1.3 reissues the compact: its flow now ends with the routed clock
+trim measured on the clock tree check's midpoints (run r24), which changes
+three clock cells' Vt flavours and so the Vt layers against release 1.2's
+compact (``final.def`` ``e1a47ba4…``). Release 1.3's compact supersedes
+release 1.2's, and no revision is cut from the latter. Its figures in the
+table above become (run r26, ``final.def``
+``97d8c1b3570fd7996b080e4e631cee80``): setup +215.7 / +369.9 / +422.8 ps at
+SS / TT / FF, hold +5.9 ps at FF, mean clock latency 241.7 / 156.0 ps and
+skew 36.7 / 36.6 ps at SS / FF by the project's check, port register skew
+17.5 ps, power 57.52 mW and static IR drop 2.32% (16.3 mV). Outline, pins,
+feed points and supply figures do not change, so a chip floorplan made for
+release 1.2's compact takes release 1.3's; its Liberty, SPEF and netlist are
+new. The compact's route does not repeat from one clean build to the next
+(*Genkwa-ITP README*, *Open items*), so take the views of the release you
+integrate, not a rebuild.
+
+Revision A1 of the compact makes A1's two changes on the compact's routed
+database as A1 does on A0's (*Revisions A0 and A1*): 38 spare cells (36
+gates and 2 flops) and the two reserved tie cells reconnected, no cell
+added, moved or resized, and a GDS XOR against the compact that is empty on
+every layer through M1. For an integrator it changes what A1 changes for A0
+and nothing else: the runner-up target and SNAP_STATUS bits 3 and 4 behave
+as in A1, and the outline, pins, abstract LEF, feed points and supply figures
+are the compact's. Use the compact A1's own Liberty, SPEF and netlist. Its
+views come from ``make handoff-a1 OUTLINE=compact`` into
+``build/handoff/compact_a1``, with the XOR report (``a1_xor.txt``, which
+names the compact's database by md5) and the ECO scripts; run r26 wrote
+all nineteen files. Its figures from run r26: setup +215.6 ps at SS, hold
++5.9 ps at FF, the second_valid registers at +570.2 and +625.5 ps, clock
+skew 36.9 / 36.6 ps at SS / FF. A1's repair route writes the clock nets'
+wires at the default width (``eco/README.rst``); the views carry A1's own
+extraction of them.

@@ -114,11 +114,12 @@ compact is one setting of the stage, ``A1_REPAIR_RETRIES=8`` (``A1_ENV`` in
 the ``Makefile``): the repair route runs again after a stop on a pin without
 an access point (``DRT-1231``), with the named pins' nets cleared, since the
 compact's routed ECO stage met such stops (run r21). On a copy of run r24's
-compact the trial (run r25) needed no retry.
+compact the trial (run r25) needed no retry, nor did release 1.3 (run r26).
 
 On the compact the held route may leave a marker that it cannot clear beside
 the held wiring: in run r25 two M3 spacings between a new wire and a VSS
-shape of the grid. The stage hands such markers to the repair route and
+shape of the grid, in release 1.3 (run r26) three shorts and one spacing
+between new wires and held nets. The stage hands such markers to the repair route and
 lists them; the repair route must end clean, or the stage stops. On A0 the
 held route ends clean, and A1 on A0 gives the same ``final.def`` as before.
 
