@@ -259,3 +259,132 @@ A dash means that the stage was not reached.
      - 0
      - 4,682.7
      - ``r24_compact_clock_trim.rst``
+   * - r25
+     - 9b900e2 (base database, run r24), c093149 (scripts), 07c5b18 (record)
+     - compact A1 trial: the A1 stage on a copy of run r24's compact; the held route left 2 markers against a VSS shape and the first attempt stopped; with the markers handed on, the whole-die repair route went from 43 violations to 0 with no DRT-1231; XOR empty through M1; SIGNOFF PASS for genkwa_itp-compact-a1 with --record
+     - +221.9 (command)
+     - 0
+     - +8.7
+     - 0
+     - 0
+     - 4,682.7
+     - ``r25_compact_a1_trial.rst``
+   * - r26
+     - c093149 (build), 99f5fbb (sign-off)
+     - release 1.3: the release's two halves from clean clones side by side; the compact reissued (final.def 97d8c1b3, its route not repeating run r24's) and its revision A1 (6b23ebb2) from the same A1 scripts; SIGNOFF PASS under the release bars on all five; A0, A1 and the grade with release 1.2's final.def; the compact's clock tree check passes at SS and FF (36.7 / 36.6 ps); the first blocks clone lost A0's route to the out-of-memory killer and the half ran again from a fresh clone
+     - +107.7 (A0, A1), +39.0 (grade, 1.111 ns), +215.7 (compact), +215.6 (compact A1), SS
+     - 0
+     - +6.9 (A0, A1), +9.2 (grade), +5.9 (compact, compact A1)
+     - 0
+     - 0
+     - 4,693.2 (A0), 4,697.5 (grade), 4,681.1 (compact)
+     - ``r26_release.rst``
+
+Release history
+---------------
+
+The status of the releases up to 1.2 as the README gave it when each was
+made, with the open items after release 1.2. Release 1.3 and the current
+status are in the README.
+
+Release 1.2 is run r23 (``runs/r23_release.rst``): one ``make signoff
+RELEASE=1`` from a clean clone built at commit ``316c6bf`` and signed off at
+the release commit ``7fef3aa`` (which adds only the compact's renewed record,
+takes its slew row out of ``signoff/pending`` and changes no stage input). It
+adds the compact derivative to the three builds of release 1.1.1. A0, A1
+and the 900 MHz grade give **SIGNOFF PASS** under the release bars with
+``final.def`` byte for byte as in release 1.1.1, and so does the compact
+(``genkwa_itp-compact``, 29 checks). Every own check of the compact passes
+but one: its clock tree check reads 41.0 ps of skew at FF, 1.0 ps over the
+aim of 40 ps (below).
+
+Release 1.1.1 was run r18 (``runs/r18_release.rst``): one ``make signoff
+RELEASE=1`` from a clean clone built at commit ``bb9059e`` and signed off at
+the release commit ``b2135c3`` (which adds only records and takes the
+grade's four bench rows out of ``signoff/pending``). It differs from release
+1.1 only in the bench's reference model, whose enumeration of update
+orderings is now a keyed search with a bound of 100,000 (run r17,
+``runs/r17_model_enumeration.rst``). All three configurations give
+**SIGNOFF PASS** under the release bars: ``genkwa_itp`` (29 checks),
+``genkwa_itp-a1`` (30) and ``genkwa_itp-900`` (29), each with the record
+check passed and ``final.def`` byte for byte as in release 1.1 (A0
+``146d2619…``, A1 ``7c681c8e…``, grade ``454aa467…``). The own checks ran on
+all three; all pass except A0's A1 metal check (below).
+
+Release 1.1 was run r16 (``runs/r16_release.rst``), built at ``f47c6dc``
+and signed off at ``c4b5082``: the same three databases, with A0 and A1
+signed off and the grade failing only the four checks that ran the old
+model. Release 1.0 is run r10 (``runs/r10_release.rst``). One ``make signoff
+RELEASE=1`` from a clean clone at commit ``fdeec77`` rebuilt A0 from the RTL
+to GDS, made A1 on A0's final database, wrote the GDS XOR and the hand-off
+views of both revisions, and ran the project's own checks on both. The
+sign-off command then ran on that build at the release commit ``4900995``,
+which changes no stage input: a record run of each revision, then a release
+run (``--release``) of each. Run r11 repeated the whole as one command from a
+clean clone at ``ee938af``, with the same databases and the same two
+release verdicts.
+
+- Revision A0 gives **SIGNOFF PASS** for ``genkwa_itp`` under the release
+  bars (29 checks pass, the record among them). Frozen, rebuilt, antenna, levels and faults are not
+  applicable, for the reasons in ``runs/r08_closure.rst``.
+- Revision A1, the metal-only change of A0's routed database that the
+  specification's *Next revision* section asks for, made on spare and tie
+  cells only (``eco/README.rst``), gives **SIGNOFF PASS** for
+  ``genkwa_itp-a1`` under the release bars (30 checks pass), with equivalence to
+  the patched RTL and no cell added, moved or resized. Its GDS XOR against
+  A0 is empty on every layer through M1, and every placed cell matches.
+- The 900 MHz speed grade of A0 (``make ... GRADE=900``, configuration
+  ``genkwa_itp-900``) is built from the same RTL, floorplan, pins and macro
+  row with the core clock at 1.111 ns, and gives **SIGNOFF PASS** (29 checks) under
+  the release bars in run r18. Its bench, gate-level runs, coverage and mutants, which
+  release 1.1's reference model failed at its old bound of 3,000 orderings
+  in ``random`` seed 2, pass with the keyed model (largest enumeration 4,759
+  configurations). Its routed clock skew, 42.7 ps at SS in run r13, is 31.5
+  ps since the routed ECO trims the tree on its extracted wires by cell
+  flavour (run r15), and every own check of the grade passes. See
+  ``runs/r12_grade_placement.rst``, ``runs/r13_grade_clock_tree.rst`` and
+  ``runs/r15_grade_clock_balance.rst``.
+
+- The compact derivative (``make ... OUTLINE=compact``, configuration
+  ``genkwa_itp-compact``) places A0's netlist in a 193.536 by 120.96 um core
+  (24,787 um2 of die, 27% less than A0) and gives **SIGNOFF PASS** under the
+  release bars in run r23 (29 checks, the record among them). The two slew
+  pins of run r21 are gone: the global route stage now repairs slew to 30%
+  below the limit and once more after its second hold round (run r22,
+  ``runs/r22_compact_slew_margin.rst``), and the worst signal slew is
+  0.2899 ns against 0.32. Its own checks pass except the clock tree aim at
+  FF: 41.0 ps of skew against below 40 ps (SS 37.7 ps, mean latencies 241.0
+  and 155.1 ps within their aims), since the routed trim measured the FF
+  spread by early arrivals, 2 ps narrower than the check's midpoints. See
+  *Open items after release 1.2* below.
+
+Two of the project's own checks fail, so the block is not signed off as a
+whole by its own checks: the compact's clock tree aim at FF (above) and A0's
+A1 metal check. The A1 metal check on A0 finds 145 of the 3,513 V1 pads on the pins
+that A1 may use reaching past their M1 pin. Three attempts did not close it:
+the router's via-in-pin rule (854 to 145, in A0's flow), and two moves of the
+pads along their M2 tracks on a copy of A0 (to 10 with wide margins, and to
+5 with the LEF's spacings, ``make a1-metal-trial``). The last five are each
+blocked by another net's wire end on the same track. A0's scripts stay as
+they were when A1 was cut from it, so no move enters A0's flow. A1 itself
+keeps M1 as it was (it fits or redraws such pads, and the XOR shows it). The
+miss stands in ``signoff/pending`` with its figure and cause.
+
+**Open items after release 1.2.**
+
+- The compact's clock tree skew at FF, 41.0 ps in run r23 against the aim
+  of below 40 ps. The sign-off command's own clock checks pass (skew 33.1
+  ps, port register skew 15.0 ps, clock slew 32.1 ps). The cause is the
+  routed trim's measure: it took the late SS and early FF arrivals that
+  OpenSTA's pin properties give with both corners loaded, while the check
+  takes each pin's midpoint at one corner, which puts the two SRAMs that
+  end the tree at FF about 2 ps later. Since release 1.2 the compact's trim
+  measures by those midpoints (``CLOCK_TRIM_MIDPOINTS=1``, run r24,
+  ``runs/r24_compact_clock_trim.rst``). On release 1.2's routed compact
+  database its ECO stage gives 38.0 / 38.1 ps at SS / FF by the check and
+  SIGNOFF PASS (setup +222.2 ps, hold +8.8 ps), and ``runs/signoff.csv``
+  holds that database's record. No release includes it yet.
+- A0's A1 metal check (above).
+- The DRC deck samples a fifth of the windows of each die (72 of 360 on
+  A0's, 52 of 260 on the compact's); the release drew the default sample
+  only.
