@@ -51,6 +51,9 @@ VARIANT_ENV := OUTLINE=compact CORE_WIDTH=193.536 CORE_HEIGHT=120.96 CHANNEL_TRA
 # CLOCK_TRIM_ENDS=both adds a second phase on the end groups of both corners (flow/scripts/clock_balance.tcl,
 # run r28).
 ECO_ENV := CLOCK_TRIM=both CLOCK_TRIM_MIDPOINTS=1 CLOCK_TRIM_ENDS=both
+# SRAM_CLOCK_RULE=1: the nets from each SRAM's clock pin up to the tree take the tree's spacing rule, since
+# bank 1's way-1 trunk without one read more coupling from route to route (flow/scripts/cts.tcl, run r29).
+CTS_ENV := SRAM_CLOCK_RULE=1
 # The A1 stage's whole-die repair route runs again after a stop on a pin without an access point
 # (DRT-1231), which the routed ECO stage met on this die (run r21).
 A1_ENV := A1_REPAIR_RETRIES=8
@@ -166,7 +169,7 @@ include checks.mk
 # Clock tree, routing and the final layout
 cts: place
 	@$(RUN) cts $(BUILD)/10_cts.odb $(BUILD)/9_place.odb flow/scripts/cts.tcl $(COMMON) -- \
-		$(OPENROAD) flow/scripts/cts.tcl
+		$(if $(CTS_ENV),env $(CTS_ENV)) $(OPENROAD) flow/scripts/cts.tcl
 	@grep -E "^cts: (tree|repair|balance buffers|[0-9]+ tree)|^check: spare" $(BUILD)/logs/cts.log
 
 grt: cts

@@ -535,6 +535,39 @@ foreach inst [$block getInsts] {
 puts [format "cts: %d tree buffers (%d of them balance buffers), %d delay buffers, %d dummy loads" \
     [dict get $counts clkbuf] $balance_buffers [dict get $counts delaybuf] [dict get $counts clkload]]
 
+# Give the SRAM clock nets the tree's spacing rule (SRAM_CLOCK_RULE=1)
+# The trunks and the buffers ahead of each SRAM were cut from tree nets by insert_buffer, so a trunk cut from
+# a net near the root took its non-default rule and one cut lower down took none. On the compact, bank 1's
+# way-1 trunk (184 um, no rule) read 6 fF more coupling in one route than in another and put its two SRAMs
+# 12 ps later at FF (run r29). Each net from an SRAM's clock pin up to the first net with a rule takes that
+# rule (double spacing, default width).
+if {[info exists ::env(SRAM_CLOCK_RULE)] && $::env(SRAM_CLOCK_RULE) eq "1"} {
+    set ruled {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set path {}
+        set net [[$inst findITerm clk] getNet]
+        while {$net ne "NULL" && [$net getNonDefaultRule] eq "NULL"} {
+            lappend path $net
+            set driver [driver_of $net]
+            if {$driver eq "" || ![regexp {^BUF} [[$driver getMaster] getName]]} {
+                set net NULL
+                break
+            }
+            set net [[$driver findITerm A] getNet]
+        }
+        if {$net eq "NULL"} {
+            error "cts: no net with a non-default rule above [$inst getName]/clk"
+        }
+        set rule [$net getNonDefaultRule]
+        foreach lower $path {
+            $lower setNonDefaultRule $rule
+            dict set ruled [$lower getName] [$rule getName]
+        }
+    }
+    puts "cts: [dict size $ruled] SRAM clock nets take their tree's rule: [lsort [dict keys $ruled]]"
+}
+
 # Legalize the tree buffers
 detailed_placement
 
