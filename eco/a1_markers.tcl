@@ -119,3 +119,56 @@ proc marker_keepout {marker} {
 proc is_clock_net {net} {
     return [expr {[$net getSigType] eq "CLOCK" || [$net getNonDefaultRule] ne "NULL"}]
 }
+
+# Nets whose base wires lie near a marker, for the room that a round gives the router (A1_ROOM_UM)
+# The base's wires (a0_wires) are binned once, by layer and by square micron, the first time a round
+# asks; a held net keeps its base wire, so the bins hold for every later round. nets_near returns the
+# names of the nets with a shape on the marker's layer within the distance (um) of its box.
+set room_bins {}
+proc room_bins {} {
+    global room_bins a0_wires block
+    if {[dict size $room_bins]} {
+        return $room_bins
+    }
+    set dbu [$block getDbUnitsPerMicron]
+    dict for {name shapes} $a0_wires {
+        foreach shape $shapes {
+            foreach box [shape_boxes $shape] {
+                lassign $box layer x1 y1 x2 y2
+                for {set bx [expr {$x1 / $dbu}]} {$bx <= $x2 / $dbu} {incr bx} {
+                    for {set by [expr {$y1 / $dbu}]} {$by <= $y2 / $dbu} {incr by} {
+                        dict lappend room_bins "$layer $bx $by" [list $name $x1 $y1 $x2 $y2]
+                    }
+                }
+            }
+        }
+    }
+    puts "a1: [dict size $room_bins] bins of the base's wires for the router's room"
+    return $room_bins
+}
+
+proc nets_near {marker distance} {
+    global block
+    lassign $marker type layer box
+    set dbu [$block getDbUnitsPerMicron]
+    lassign [lmap value $box {expr {round($value * $dbu)}}] x1 y1 x2 y2
+    set reach [expr {round($distance * $dbu)}]
+    set x1 [expr {$x1 - $reach}]
+    set y1 [expr {$y1 - $reach}]
+    set x2 [expr {$x2 + $reach}]
+    set y2 [expr {$y2 + $reach}]
+    set bins [room_bins]
+    set names [dict create]
+    for {set bx [expr {$x1 / $dbu}]} {$bx <= $x2 / $dbu} {incr bx} {
+        for {set by [expr {$y1 / $dbu}]} {$by <= $y2 / $dbu} {incr by} {
+            if {![dict exists $bins "$layer $bx $by"]} continue
+            foreach item [dict get $bins "$layer $bx $by"] {
+                lassign $item name sx1 sy1 sx2 sy2
+                if {$sx1 <= $x2 && $sx2 >= $x1 && $sy1 <= $y2 && $sy2 >= $y1} {
+                    dict set names $name 1
+                }
+            }
+        }
+    }
+    return [dict keys $names]
+}

@@ -15,6 +15,18 @@
 
 set max_rounds [expr {[info exists ::env(A1_MAX_ROUNDS)] ? $::env(A1_MAX_ROUNDS) : 8}]
 
+# Room for the router (A1_ROOM_UM, um; 0 or unset leaves it out)
+# On a crowded die the held route leaves markers between the nets that it routes itself, because the
+# held wiring and the keep-outs leave it no room (the compact's rounds held near 21 markers, run r28).
+# With a room set, a marker that names only nets that the round routed, or that the previous round
+# left, also releases the held signal nets with a base wire on its layer within that distance of its
+# box; clock nets and supplies stay held. A keep-out is lifted once every net that it was drawn for is
+# released, and a net that a marker of the previous round names alone is routed again from no wire.
+set room [expr {[info exists ::env(A1_ROOM_UM)] ? $::env(A1_ROOM_UM) : 0.0}]
+if {![string is double -strict $room] || $room < 0} {
+    error "a1: A1_ROOM_UM must be a distance in um, not '$room'"
+}
+
 # The base's own markers, from the check that started beside the first route (eco/a1_eco.tcl)
 set base_markers [dict create]
 foreach marker [finish_check $base_check] {
@@ -28,6 +40,7 @@ foreach net $changed_nets {
 set released_by [dict create]
 set previous {}
 set keepouts {}
+set keepout_nets [dict create]
 set pairs [dict create]
 for {set round 0} 1 {incr round} {
     set round_db $build_dir/a1_round$round.odb
@@ -57,6 +70,7 @@ for {set round 0} 1 {incr round} {
     # from the same changed net, releases those held nets too; they are the moved neighbours. Supplies
     # stay held.
     set free [dict create]
+    set fresh [dict create]
     set lines {}
     set number 0
     foreach marker $new {
@@ -100,10 +114,25 @@ for {set round 0} 1 {incr round} {
         }
         if {[llength $mine] && [llength $held_side] && $marker ni $previous} {
             lappend keepouts $marker
+            dict set keepout_nets $marker [lmap name $held_side {expr {$name in $fixed ? "" : $name}}]
             lappend lines "  keep-out on the box for [join $held_side {, }]"
         }
         if {[llength $mine] && $marker ni $previous} {
             set others $parted
+        }
+        # The router's room: held signal nets near a marker among routed nets only, or one left over
+        if {$room > 0 && [llength $mine] && ([llength $others] + [llength $fixed] == 0 && [llength $held_side] == 0 \
+                || $marker in $previous)} {
+            foreach name [nets_near $marker $room] {
+                set net [$block findNet $name]
+                if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND} || [is_clock_net $net]} continue
+                if {[dict exists $changed_names $name] || [dict exists $released_by $name] || $net in $others} continue
+                lappend others $net
+            }
+            if {$marker in $previous && [llength [lindex $marker 3]] == 1 && [llength $mine] == 1} {
+                dict set fresh [[lindex $mine 0] getName] [lindex $mine 0]
+                lappend lines "  routes [[lindex $mine 0] getName] again from no wire"
+            }
         }
         foreach net $others {
             set name [$net getName]
@@ -135,10 +164,28 @@ for {set round 0} 1 {incr round} {
     # Route the named nets with their wires beside the held wiring and the keep-outs, and fit their pads
     # to A0's M1
     set obstructions {}
+    set lifted 0
     foreach marker [lsort -unique $keepouts] {
+        if {$room > 0} {
+            set held_left 0
+            foreach name [dict get $keepout_nets $marker] {
+                if {$name eq "" || ![dict exists $released_by $name]} {
+                    set held_left 1
+                }
+            }
+            if {!$held_left} {
+                incr lifted
+                continue
+            }
+        }
         lappend obstructions [marker_keepout $marker]
     }
-    puts "a1: round [expr {$round + 1}]: [llength $obstructions] keep-outs"
+    puts "a1: round [expr {$round + 1}]: [llength $obstructions] keep-outs[expr {$room > 0 ? ", $lifted lifted" : ""}]"
+    dict for {name net} $fresh {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
     held_route round[expr {$round + 1}] $free $free
     foreach obstruction $obstructions {
         odb::dbObstruction_destroy $obstruction
