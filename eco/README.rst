@@ -120,7 +120,34 @@ does not touch: 162 nets besides the 85 changed ones on A0 in release 1.3,
 On A0 the rounds took 45 markers to none in six rounds with seven moved
 neighbours and no clock net changed (run r28). On the compact, whose
 claim logic lies in a more crowded place, they went 63, 60, 36, 27, 21 and
-22 in six rounds of about 20 minutes and had not ended in that run.
+22 in six rounds of about 20 minutes and had not ended in that run. Most
+of its markers are corner spacings (38 of round 0's 63) on M2 and M3, where
+the changed wires ran beside held ones, and many rounds left markers
+between two nets that the round itself routed: the held wiring and the
+keep-outs left the router no room.
+
+Two settings serve such a die (``A1_ENV`` in the ``Makefile``):
+
+- ``A1_ROOM_UM``, off unless set: a marker between nets that the round
+  routed, or one that the previous round left, also releases the held
+  signal nets with a base wire on its layer within that distance of its
+  box (never a clock net or a supply); a keep-out is lifted once every net
+  it was drawn for is released; and a net that a left-over marker names
+  alone routes again from no wire. On the compact at 0.1 um the rounds went
+  63, 44 and 43 with 41 neighbours released by round 2, since each
+  released neighbour routed anew met held wires of its own (run r29).
+  It is not used.
+- ``A1_FIRST_GUIDES``, ``held`` unless set: with ``incremental`` the first
+  route reads the changed nets' guides from the stage's own incremental
+  global route, which counts the held nets' routes as used, in place of
+  the held session's global route, which sees the held special wiring as
+  free tracks. On the compact the held session's global route put 1,729 of
+  the changed nets' 2,762 units of demand on M2, and the incremental one
+  put 779 of 2,962 there and spread the rest up to M7 (run r29). The compact takes
+  ``incremental``; A0's rounds, which ended without it, keep ``held``.
+  Laying the changed nets out on M4 to M7 alone stopped the held route
+  within a minute (``DRT-0255``, no path for ``a1_overflow_next1`` in its
+  guides).
 
 ``scripts/check_a1_locality.py`` (``make check-a1-locality``) judges the
 result: no clock net may differ from the base in any shape, via or rule
@@ -164,7 +191,8 @@ as the compact takes A0's netlist.
 
 The scripts find registers, nets, claim gates and spares by query, so nothing
 in them names a place or an instance of either die, and the A1 stage is the
-same on both. ``A1_REPAIR_RETRIES=8`` (``A1_ENV`` in the ``Makefile``) serves
+same on both. ``A1_CHECK_STRIPS=8`` and ``A1_FIRST_GUIDES=incremental`` (above)
+are the compact's settings of the rounds, and ``A1_REPAIR_RETRIES=8`` serves
 only release 1.3's repair route (``A1_METHOD=repair``), which runs again
 after a stop on a pin without an access point (``DRT-1231``) with the named
 pins' nets cleared, as the compact's routed ECO stage met such stops (run

@@ -72,9 +72,16 @@ proc held_route {label free expected} {
     write_def $held_def
     # The global router leaves nets that have a wire alone, so nets that keep their wires take route
     # guides of their own: their database guides and the gcells that their wires cross.
+    # With A1_FIRST_GUIDES=incremental the first route too reads the guides of this session's incremental
+    # global route, which counts the held nets' routes as used; the held session's own global route
+    # sees their special wiring as free tracks and put 63% of the changed nets' demand on M2 on the
+    # compact, where this session's put 26% there and spread the rest up to M7 (run r29).
     set guides {}
     if {[dict size $free]} {
         write_wire_guides $free $guides_file
+        set guides [list A1_GUIDES=$guides_file]
+    } elseif {$::a1_first_guides eq "incremental"} {
+        write_wire_guides $expected $guides_file
         set guides [list A1_GUIDES=$guides_file]
     }
     set route_start [clock seconds]
@@ -133,6 +140,10 @@ proc a0_pads_past_pins {net} {
     return $outside
 }
 
+set a1_first_guides [expr {[info exists ::env(A1_FIRST_GUIDES)] ? $::env(A1_FIRST_GUIDES) : "held"}]
+if {$a1_first_guides ni {held incremental}} {
+    error "a1: A1_FIRST_GUIDES is held or incremental, not $a1_first_guides"
+}
 set method [expr {[info exists ::env(A1_METHOD)] ? $::env(A1_METHOD) : "rounds"}]
 if {$method ni {rounds repair}} {
     error "a1: A1_METHOD is rounds or repair, not $method"

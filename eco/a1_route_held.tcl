@@ -19,20 +19,12 @@ foreach net [$block getNets] {
 puts "a1_route: [llength $free] nets to route"
 
 # Route the changed nets
-# A1_SIGNAL_LAYERS narrows the layers of the first route's global route, which lays out the changed
-# nets: on M4 and above they cross the held wiring of M2 and M3 only at their pins, where the global
-# router adds the pins' own layers. Later rounds keep the guides of the nets' wires.
-set signal_layers [expr {[info exists ::env(A1_SIGNAL_LAYERS)] ? $::env(A1_SIGNAL_LAYERS) : "M2-M7"}]
-if {![regexp {^M[2-7]-M[2-7]$} $signal_layers]} {
-    error "a1_route: A1_SIGNAL_LAYERS must be a range of M2 to M7, not '$signal_layers'"
-}
-set_routing_layers -signal $signal_layers -clock M4-M7
+set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25
 # Nets that keep their wires come with route guides of their own (write_wire_guides in eco/a1_wires.tcl)
 if {[info exists ::env(A1_GUIDES)]} {
     read_guides $::env(A1_GUIDES)
 } else {
-    puts "a1_route: global route on $signal_layers"
     global_route -verbose
 }
 detailed_route -droute_end_iter 30 \

@@ -398,6 +398,8 @@ proc write_wire_guides {nets path} {
                 dict set boxes [list $layer [grid_floor $xs $x1] [grid_floor $ys $y1] [grid_ceil $xs $x2] [grid_ceil $ys $y2]] 1
             }
         }
+        # A net left with one pin has neither guides nor wire, and nothing to route
+        if {![dict size $boxes]} continue
         puts $file [$net getName]
         puts $file "("
         foreach box [dict keys $boxes] {
