@@ -97,12 +97,22 @@ proc marker_net {source} {
 }
 
 # A keep-out on a marker's box, at least a wire's width in each direction, for one round
+# A marker on a cut layer (a cut spacing between two vias) gets its keep-out on that cut layer, on
+# the marker's box, since the kit's cut layers give their sizes by cut class and no width.
 proc marker_keepout {marker} {
     global block
     lassign $marker type layer_name box
     set layer [[ord::get_db_tech] findLayer $layer_name]
-    if {$layer eq "NULL" || [$layer getType] ne "ROUTING"} {
-        error "a1: marker on $layer_name, which is no routing layer"
+    if {$layer eq "NULL" || [$layer getType] ni {ROUTING CUT}} {
+        error "a1: marker on $layer_name, which is neither a routing nor a cut layer"
+    }
+    if {[$layer getType] eq "CUT"} {
+        set dbu [$block getDbUnitsPerMicron]
+        lassign [lmap value $box {expr {round($value * $dbu)}}] x1 y1 x2 y2
+        if {$x2 <= $x1 || $y2 <= $y1} {
+            error "a1: marker on $layer_name at ($box) has no area for a keep-out"
+        }
+        return [odb::dbObstruction_create $block $layer $x1 $y1 $x2 $y2]
     }
     set dbu [$block getDbUnitsPerMicron]
     set half [expr {[$layer getWidth] / 2}]

@@ -1,0 +1,131 @@
+Run r29: the compact's SRAM clock trunk, and its A1 rounds
+==========================================================
+
+Run r28 left two things open before release 1.4: the reissued compact
+missed its own clock tree bar (skew 37.6 / 40.0 ps at SS / FF against
+"below 40 ps"), and the A1 rounds did not end on the compact (63, 60, 36,
+27, 21 and 22 markers). This run traces both, changes the tree stage and
+the A1 stage for the compact only, and tries the results. A0 and the grade
+keep every setting.
+
+The late SRAMs
+--------------
+
+A trace of each SRAM's clock path on the compact of run r28
+(``final.def`` ``59b55b45``, ``final.spef``, FF, func constraints; a scratch
+script that walks from each SRAM's clock pin up through the tree's buffers
+and prints each pin's late arrival and each net's rule) shows why bank 1's
+way 1 is late. Six SRAMs hang on ``clkbuf_sram_trunk_0``, cut from
+``clknet_0_core_clk_regs``; the two of bank 1's way 1 hang on
+``clkbuf_sram_trunk_1``, cut from ``clknet_1_1_0_core_clk_regs`` one level
+lower. ``insert_buffer`` gives the new net the rule of the net that it cuts,
+so the first trunk and everything below it carry ``CTS_NDR_1`` (double
+spacing), and the second trunk (``u_bank1/clknet_sram_trunk_15358``, 184 um),
+the two SRAM buffers' nets and the two balance nets below it carry none. The
+arrival rises by 81 ps from the trunk buffer's input (84.3 ps) to the SRAM
+buffers' inputs (165.2 ps), against 45 to 52 ps on the ruled trunk (63.6 to
+108.4 and 116.0 ps), and the two SRAMs
+arrive at 199.2 ps against 162 to 170 ps for the other six (late arrivals,
+on-chip variation). That wire is the one whose coupling grew from about
+2 fF to 4.8 and 5.0 fF between release 1.3's route and run r28's: without the
+rule's spacing, what runs beside it is left to each route.
+
+With ``SRAM_CLOCK_RULE=1`` (compact only, ``CTS_ENV`` in the ``Makefile``),
+the tree stage gives each net from an SRAM's clock pin up to the first net
+with a rule that net's rule (``flow/scripts/cts.tcl``). On the compact it
+gave ``CTS_NDR_1`` to six nets: the second trunk, the four nets below it and
+``clknet_1_1_0_core_clk_regs`` above it, which fed the trunk without a rule.
+
+The compact rebuilt
+-------------------
+
+The compact's folder of run r28 at ``97c364f``, eight threads: the stages
+to ``9_place`` were kept (their inputs did not change; ``9_place``
+``ac923ece`` as in runs r27 and r28), and the tree stage and everything after
+it ran again (``make OUTLINE=compact gds timing_final clocks_final reserve
+manifest``, 80 minutes).
+
+======================  ====================  ====================
+Figure                  Run r28 (59b55b45)    This run (99f58d03)
+======================  ====================  ====================
+10_cts                  ``f4d77deb``          ``15fee726``
+11_grt                  ``ec6de6ad``          ``99d69fdf``
+12_route                ``654c9ecd``          ``4b607382``
+final.def               ``59b55b45``          ``99f58d03``
+SRAM arrivals, FF       152.3 to 187.4 ps     153.7 to 170.8 ps
+SRAM arrivals, SS       235.0 to 262.1 ps     245.3 to 253.0 ps
+routed trim             14 swaps              1 swap
+clock tree check        FAIL, 37.6 / 40.0 ps  PASS, 27.2 / 30.1 ps
+cells                   27,515                27,405
+SLVT                    20.6 %                20.7 %
+======================  ====================  ====================
+
+The clock tree check is ``make check-clock-tree`` on ``final.odb`` and
+``final.spef`` (skew at SS / FF; mean latency 241.0 / 155.2 ps against the
+bars of 266.8 / 172.1 ps). The final timing gives setup +190.2 ps at SS and
+hold +8.7 ps at FF. ``make checks-compact`` passes every own check (floor
+plan, scan, spares, SLVT, X reset, scan shift, port clocks, clock tree,
+reserve), and each of its bad copies fails as it should.
+
+``signoff run signoff/genkwa_itp_compact.toml -j 6 --release`` in its own
+``--out``: SIGNOFF PASS, 29 checks passed (frozen, antenna, rebuilt, levels
+and faults not applicable), 1,640 s.
+
+=======  ======  ===========  ===========  ===========
+Mode     Check   SS           TT           FF
+=======  ======  ===========  ===========  ===========
+func     setup   +192.4 ps    +308.8 ps    +371.0 ps
+func     hold    +16.2 ps     +16.1 ps     +11.8 ps
+shift    setup   +941.2 ps    +1,031.2 ps  +1,083.3 ps
+shift    hold    +16.2 ps     +16.1 ps     +11.8 ps
+=======  ======  ===========  ===========  ===========
+
+Power 57.5 mW. Paths that touch the SRAMs rest on their typical-only
+model, so their figures are estimates.
+
+The compact's A1 rounds
+-----------------------
+
+Each attempt ran the A1 stage with ``OUTLINE=compact`` and the settings
+named, on a copy of a compact's release files; the first route is the held
+route of the 85 changed nets, after which the full-die check is the judge.
+
+1. Run r28's rounds (keep-outs kept for later rounds, the pair rule), on
+   ``59b55b45``: 63, 60, 36, 27, 21 and 22 markers in rounds 0 to 5, about
+   20 minutes a round, the keep-outs growing from 52 to 116; not ended.
+   Most markers were corner spacings on M2 and M3 (38 of round 0's 63), and
+   each round's held route left 12 to 48 markers of its own between nets
+   that it routed itself.
+2. Room for the router (``A1_ROOM_UM=0.1``, ``80e3e49``, six threads, on
+   ``59b55b45``): a marker among the round's own nets, or one that the
+   previous round left, also released the held signal nets with a base
+   wire within 0.1 um of it; keep-outs lifted once their nets were released;
+   a net that a left-over marker named alone routed again from no wire.
+   Rounds 0 to 2 left 63, 44 and 43 markers, with 41 neighbours released by
+   then, and the new markers lay along the released neighbours' new routes
+   up to 30 um from the change (corner spacings of
+   ``u_lookup_port1/net2127`` at x 19 um, for one). Stopped after round 2.
+3. Changed nets on M4 to M7 (``40ecfd5``, on ``99f58d03``): the first held
+   route's global route on M4 to M7 only. The held route stopped within a
+   minute: ``DRT-0255``, no path for ``a1_overflow_next1`` in the guides of a
+   worker at (87.8, 8.0) um.
+
+What the held session's global route sees explains the crowding on M2. Its
+congestion report for the first route on ``59b55b45`` reads the full
+resources of every layer (M2 346,102, M3 462,689) and puts 1,729 of the
+changed nets' 2,762 units of demand on M2 and 964 on M3: the held wiring is
+special wiring there, which it counts as free tracks. The stage's own
+incremental global route, in the session where every net is routed, reads
+M2 226,890 and M3 248,398 left and puts 779 of 2,962 on M2, with the rest on
+M3 to M7. The held router then had to fit two thirds of the changed wiring
+into M2 tracks that held wires already filled.
+
+4. First guides from the incremental global route
+   (``A1_FIRST_GUIDES=incremental``, ``8ca03d7``, eight threads, on
+   ``99f58d03``): the first held route reads the changed nets' guides from
+   the stage's incremental global route, as later rounds read theirs.
+   RESULT PENDING.
+
+A0's rounds keep the held session's global route, with which they ended in
+run r28 (``A1_FIRST_GUIDES`` unset), so that A1 on A0 stays the trial of run
+r28 (``7a3fe450``).
