@@ -56,11 +56,10 @@ ECO_ENV := CLOCK_TRIM=both CLOCK_TRIM_MIDPOINTS=1 CLOCK_TRIM_ENDS=both
 CTS_ENV := SRAM_CLOCK_RULE=1
 # The A1 stage's whole-die repair route runs again after a stop on a pin without an access point
 # (DRT-1231), which the routed ECO stage met on this die (run r21).
-# A1_CHECK_STRIPS=8 holds each strip of the full-die rule check near 12 GB. A1_FIRST_GUIDES=incremental
-# routes the changed nets first on the guides of the A1 session's incremental global route
-# (eco/a1_eco.tcl), which count the held routes, since on this die the held session's own global route
-# crowded them onto M2 beside the held wiring (run r29).
-A1_ENV := A1_REPAIR_RETRIES=8 A1_CHECK_STRIPS=8 A1_FIRST_GUIDES=incremental
+# The compact's A1 keeps release 1.3's whole-die repair (A1_METHOD=repair): in four attempts the rounds
+# did not end on this die within a release's time (run r29, eco/README.rst). The rounds' settings for it
+# were A1_CHECK_STRIPS=8 A1_FIRST_GUIDES=incremental.
+A1_ENV := A1_REPAIR_RETRIES=8 A1_METHOD=repair
 export MODE_SDC_DIR := flow/constraints
 export BUILD_DIR := $(BUILD)
 else

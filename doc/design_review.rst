@@ -462,7 +462,10 @@ change*) was broken against release 1.3's A1 stages and records.
      - run r28: on A0 45, 9, 3, 1, 1, 2 and 0 markers in rounds 0 to 6,
        with 7 moved neighbours, the farthest 0.435 um from a changed net's
        wire, and no XOR area farther than 2 um; on the compact 63, 60, 36,
-       27, 21 and 22 in rounds 0 to 5, not ended (open)
+       27, 21 and 22 in rounds 0 to 5, not ended; run r29
+       (``runs/r29_compact_tree_and_a1.rst``): four attempts on the compact,
+       the best (first guides from the incremental global route) at
+       ROUNDS_E3; the compact's A1 keeps release 1.3's repair (open)
    * - E4
      - A compact that does not repeat would ship an A1 whose base is not the
        shipped compact, and new A1 databases make release 1.3's A1 records

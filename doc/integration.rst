@@ -279,8 +279,11 @@ elements of the 130 clock nets with a non-default rule without that rule
 0.5 um from a changed net's wire, against 32 in release 1.3, and the XOR
 against A0 has no area farther than 2 um from a changed net's wire. Port
 timing stays that of A0 (setup +107.7 ps at SS, hold +6.9 ps at FF). The
-compact is reissued too, from its placement on (run r27), and its A1 with
-it; until release 1.4 is signed off, release 1.3's databases stand.
+compact is reissued too, from its placement on (run r27) and with its SRAM
+clock nets under the tree's spacing rule (run r29; the trial ``99f58d03…``
+has clock skew 27.2 / 30.1 ps at SS / FF and setup +192.4 ps, hold +11.8 ps
+in sign-off), and its A1 with it; until release 1.4 is signed off, release
+1.3's databases stand.
 
 Hand-off files
 --------------

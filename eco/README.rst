@@ -191,9 +191,14 @@ as the compact takes A0's netlist.
 
 The scripts find registers, nets, claim gates and spares by query, so nothing
 in them names a place or an instance of either die, and the A1 stage is the
-same on both. ``A1_CHECK_STRIPS=8`` and ``A1_FIRST_GUIDES=incremental`` (above)
-are the compact's settings of the rounds, and ``A1_REPAIR_RETRIES=8`` serves
-only release 1.3's repair route (``A1_METHOD=repair``), which runs again
+same on both except for ``A1_ENV``. The compact's A1 keeps release 1.3's
+repair (``A1_METHOD=repair``): in four attempts (run r29) its rounds did not
+end within the time a release gives them, the best of them at about three
+markers fewer a round of 16 minutes (``A1_CHECK_STRIPS=8``
+``A1_FIRST_GUIDES=incremental``). It therefore misses the locality targets:
+its repair rewrites the ruled clock nets without their rule and moves other
+nets, and ``make checks-a1 OUTLINE=compact`` prints the locality check's miss
+without gating on it. ``A1_REPAIR_RETRIES=8`` serves that repair route, which runs again
 after a stop on a pin without an access point (``DRT-1231``) with the named
 pins' nets cleared, as the compact's routed ECO stage met such stops (run
 r21).

@@ -121,11 +121,55 @@ M3 to M7. The held router then had to fit two thirds of the changed wiring
 into M2 tracks that held wires already filled.
 
 4. First guides from the incremental global route
-   (``A1_FIRST_GUIDES=incremental``, ``8ca03d7``, eight threads, on
-   ``99f58d03``): the first held route reads the changed nets' guides from
-   the stage's incremental global route, as later rounds read theirs.
-   RESULT PENDING.
+   (``A1_FIRST_GUIDES=incremental``, eight threads, on ``99f58d03``): the
+   first held route reads the changed nets' guides from the stage's
+   incremental global route, as later rounds read theirs. At ``8ca03d7``
+   round 0 left 40 markers (against 63 with the held session's guides on
+   run r28's compact), 31 of them corner spacings, and round 1 left 26; the
+   stage then stopped on a marker on V3 (a cut spacing table between two
+   vias), for which it could draw no keep-out. From ``a9c338c`` a marker on
+   a cut layer gets its keep-out on that layer, on its box, and the run
+   started again; its rounds are below.
 
 A0's rounds keep the held session's global route, with which they ended in
 run r28 (``A1_FIRST_GUIDES`` unset), so that A1 on A0 stays the trial of run
 r28 (``7a3fe450``).
+
+The rounds of the fourth attempt
+--------------------------------
+
+Clone of ``a9c338c`` holding this run's compact, ``make OUTLINE=compact -o
+final -o gds -o timing_final -o spef -o clocks_final a1 a1-manifest xor
+check-a1-locality``, eight threads. The base's own check of ``99f58d03``
+gives 423 markers (558 s, eight strips).
+
+ROUNDS TABLE
+
+Release 1.3's method on this compact
+------------------------------------
+
+As the fallback that the plan allows, release 1.3's whole-die repair
+(``A1_METHOD=repair`` with the held session's guides, ``A1_ENV`` given on the
+command line) ran on a copy of ``99f58d03`` at ``8ca03d7``, eight threads:
+the stage took 1,481 s (repair route 744 s, 0 violations left).
+
+- ``final.def`` ``19bef6e7cbacbafa6dc02fe1d3c480e9``.
+- Nets that differ from the compact (``scripts/def_net_diff.py``): 285, of
+  them 142 clock nets; 72 created or extended, 13 losing a pin and 200
+  others moved. With ``--taper-aside``: 146 nets, 3 of them clock nets, 61
+  others moved. The own locality check fails on it, as it must (it finds
+  no ``reports/a1_released.txt``, which only the rounds write).
+- XOR against ``99f58d03``: empty through M1, placements equal, 12 metal
+  layers differ.
+- 38 spares; three changed nets over 80 um, the longest ``core_reset`` at
+  124.4 um (slew 0.1368 ns); the worst changed-net slew 0.2022 ns
+  (``a1_bank1_two_eligible_buffered``, 97.3 um), none at or over 0.32 ns.
+  Reserve consumed on the second_valid registers 126.5 / 114.4 ps, leaving
+  549.0 / 622.1 ps.
+- ``signoff run signoff/genkwa_itp_compact_a1.toml -j 6 --release`` in its
+  own ``--out``: SIGNOFF PASS, 30 checks (antenna, rebuilt, levels and
+  faults not applicable). Setup func +192.8 / +307.9 / +370.8 ps and hold
+  +16.7 / +15.3 / +11.8 ps at SS / TT / FF; shift setup +941.1 ps at SS.
+  The first such run failed its source checks because the scratch clone
+  lacked the patched copy of the sources (``make a1-source``); with it the
+  second passed.
