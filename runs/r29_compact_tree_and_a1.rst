@@ -133,7 +133,10 @@ into M2 tracks that held wires already filled.
 
 A0's rounds keep the held session's global route, with which they ended in
 run r28 (``A1_FIRST_GUIDES`` unset), so that A1 on A0 stays the trial of run
-r28 (``7a3fe450``).
+r28 (``7a3fe450``). That trial was not run again at this run's scripts: with
+``A1_ROOM_UM`` and ``A1_FIRST_GUIDES`` unset, no cut-layer marker and every
+released net holding a wire, the changed lines take no new branch on A0, as
+read from the scripts; release 1.4's build of A1 on A0 will show it.
 
 The rounds of the fourth attempt
 --------------------------------
@@ -143,7 +146,35 @@ final -o gds -o timing_final -o spef -o clocks_final a1 a1-manifest xor
 check-a1-locality``, eight threads. The base's own check of ``99f58d03``
 gives 423 markers (558 s, eight strips).
 
-ROUNDS TABLE
+========  =======================  ==========  ========================
+Round     markers the base lacks   keep-outs   nets routed in the round
+========  =======================  ==========  ========================
+0         40                       -           85 (the changed nets)
+1         26                       40          26
+2         20                       53          21
+3         17                       69          14
+4         20                       78          15
+========  =======================  ==========  ========================
+
+Each round's held route took 538 to 883 s and its check 194 to 253 s, so a
+round took 13 to 19 minutes. Round 4 left more markers than round 3 (14 of
+its 17 cleared, 17 new), with 13 neighbours released by then; the run went
+on into round 5 with 94 keep-outs and ended at this record's stop. Of the
+markers, most are again corner spacings on M2 and M3 between a wire that the
+round routed and a held one, along the new routes of the round's nets:
+whatever a round routes again meets held wires that its router does not
+check it against. At about three markers fewer a round where it fell, and
+with rounds that rise, the stage would not end within the eight rounds that
+it allows, nor within the five and a half hours of a release half, whose
+compact build takes about 1 h 35 min and its sign-off runs about 30 minutes.
+The marker files of rounds 0 to 4, written by ``eco/a1_rounds.tcl``, are in
+``runs/r29_markers/``.
+
+So, after four attempts, the compact's A1 keeps release 1.3's method for
+release 1.4 (``A1_ENV := A1_REPAIR_RETRIES=8 A1_METHOD=repair`` in the
+``Makefile``), and the locality targets of that A1 are a listed miss;
+``make checks-a1 OUTLINE=compact`` runs the locality check and prints its
+miss without gating. A0's A1 keeps the rounds.
 
 Release 1.3's method on this compact
 ------------------------------------
@@ -170,6 +201,9 @@ the stage took 1,481 s (repair route 744 s, 0 violations left).
   own ``--out``: SIGNOFF PASS, 30 checks (antenna, rebuilt, levels and
   faults not applicable). Setup func +192.8 / +307.9 / +370.8 ps and hold
   +16.7 / +15.3 / +11.8 ps at SS / TT / FF; shift setup +941.1 ps at SS.
+- ``make check-clock-tree`` on its ``final.odb`` and ``final.spef``: PASS,
+  skew 27.1 / 30.2 ps at SS / FF. The other own checks of ``make checks-a1``
+  were not run on this trial; release 1.4 runs them all.
   The first such run failed its source checks because the scratch clone
   lacked the patched copy of the sources (``make a1-source``); with it the
   second passed.
