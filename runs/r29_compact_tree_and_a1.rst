@@ -154,20 +154,24 @@ Round     markers the base lacks   keep-outs   nets routed in the round
 2         20                       53          21
 3         17                       69          14
 4         20                       78          15
+5         14                       94          13
 ========  =======================  ==========  ========================
 
-Each round's held route took 538 to 883 s and its check 194 to 253 s, so a
+Each round's held route took 538 to 903 s and its check 194 to 253 s, so a
 round took 13 to 19 minutes. Round 4 left more markers than round 3 (14 of
-its 17 cleared, 17 new), with 13 neighbours released by then; the run went
-on into round 5 with 94 keep-outs and ended at this record's stop. Of the
+its 17 cleared, 17 new); round 5 left 14 (19 of round 4's 20 cleared), with
+14 neighbours released by then. The run went on into round 6 with 103
+keep-outs and ended at this record's stop. Of the
 markers, most are again corner spacings on M2 and M3 between a wire that the
 round routed and a held one, along the new routes of the round's nets:
 whatever a round routes again meets held wires that its router does not
-check it against. At about three markers fewer a round where it fell, and
-with rounds that rise, the stage would not end within the eight rounds that
-it allows, nor within the five and a half hours of a release half, whose
-compact build takes about 1 h 35 min and its sign-off runs about 30 minutes.
-The marker files of rounds 0 to 4, written by ``eco/a1_rounds.tcl``, are in
+check it against. At three markers fewer a round since round 1 (26 to 14 in
+four rounds, one of which rose), the stage would not end within the eight
+rounds that it allows. A release half of five and a half hours, with the
+compact's build (about 1 h 35 min), its sign-off runs (about 30 minutes)
+and its own checks, leaves the stage about three hours, some ten rounds at
+this pace, with nothing in these rounds to show that it ends by then.
+The marker files of rounds 0 to 5, written by ``eco/a1_rounds.tcl``, are in
 ``runs/r29_markers/``.
 
 So, after four attempts, the compact's A1 keeps release 1.3's method for
@@ -188,7 +192,11 @@ the stage took 1,481 s (repair route 744 s, 0 violations left).
 - Nets that differ from the compact (``scripts/def_net_diff.py``): 285, of
   them 142 clock nets; 72 created or extended, 13 losing a pin and 200
   others moved. With ``--taper-aside``: 146 nets, 3 of them clock nets, 61
-  others moved. The own locality check fails on it, as it must (it finds
+  others moved. All 7,233 routing elements of the 139 ruled clock nets are
+  ``TAPER`` in it; the compact ``99f58d03`` itself has 2,266 of them so
+  (read with ``scripts/def_routes.py`` for this record), since its routed
+  ECO stage clears the rules as A0's does. The six SRAM clock nets ruled
+  in this run make 139 ruled nets, against 133 in run r28's compact. The own locality check fails on it, as it must (it finds
   no ``reports/a1_released.txt``, which only the rounds write).
 - XOR against ``99f58d03``: empty through M1, placements equal, 12 metal
   layers differ.
