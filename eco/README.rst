@@ -62,7 +62,7 @@ Change        Gates  Function                                            Cut pin
                      (2 NAND2, AOI21)                                    resp_second_valid_q
 2, shared     2      Clear on core reset or clear command (AND2, OR2)    none
 2, per port   3 and  Flag on a spare flop, its value through an INV,     D of
-              a flop next state NOR2(NOR2(flag, drop), clear)        reserved_snapshot_q
+              a flop next state NOR2(NOR2(flag, drop), clear)            reserved_snapshot_q
 ============= ====== =================================================== ==========
 
 Every net that gains or loses a pin is routed again, and every other routed
