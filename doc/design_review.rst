@@ -465,7 +465,7 @@ change*) was broken against release 1.3's A1 stages and records.
        27, 21 and 22 in rounds 0 to 5, not ended; run r29
        (``runs/r29_compact_tree_and_a1.rst``): four attempts on the compact,
        the best (first guides from the incremental global route) at
-       40, 26, 20, 17, 20 and 14 markers in rounds 0 to 5; the compact's A1 keeps release 1.3's repair (open)
+       40, 26, 20, 17, 20, 14 and 11 markers in rounds 0 to 6; the compact's A1 keeps release 1.3's repair (open)
    * - E4
      - A compact that does not repeat would ship an A1 whose base is not the
        shipped compact, and new A1 databases make release 1.3's A1 records

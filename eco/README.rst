@@ -194,7 +194,7 @@ in them names a place or an instance of either die, and the A1 stage is the
 same on both except for ``A1_ENV``. The compact's A1 keeps release 1.3's
 repair (``A1_METHOD=repair``): in four attempts (run r29) its rounds did not
 end within the time a release gives them, the best of them at 40, 26,
-20, 17, 20 and 14 markers in rounds 0 to 5 of 13 to 19 minutes each (``A1_CHECK_STRIPS=8``
+20, 17, 20, 14 and 11 markers in rounds 0 to 6 of 13 to 19 minutes each (``A1_CHECK_STRIPS=8``
 ``A1_FIRST_GUIDES=incremental``). It therefore misses the locality targets:
 its repair rewrites the ruled clock nets without their rule and moves other
 nets, and ``make checks-a1 OUTLINE=compact`` prints the locality check's miss

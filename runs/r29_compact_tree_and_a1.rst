@@ -155,23 +155,24 @@ Round     markers the base lacks   keep-outs   nets routed in the round
 3         17                       69          14
 4         20                       78          15
 5         14                       94          13
+6         11                       103         13
 ========  =======================  ==========  ========================
 
-Each round's held route took 538 to 903 s and its check 194 to 253 s, so a
+Each round's held route took 538 to 924 s and its check 194 to 253 s, so a
 round took 13 to 19 minutes. Round 4 left more markers than round 3 (14 of
-its 17 cleared, 17 new); round 5 left 14 (19 of round 4's 20 cleared), with
-14 neighbours released by then. The run went on into round 6 with 103
-keep-outs and ended at this record's stop. Of the
+its 17 cleared, 17 new); rounds 5 and 6 left 14 and 11, with 16 neighbours
+released by then. The run went on into round 7 with 104 keep-outs and ended
+at this record's stop. Of the
 markers, most are again corner spacings on M2 and M3 between a wire that the
 round routed and a held one, along the new routes of the round's nets:
 whatever a round routes again meets held wires that its router does not
-check it against. At three markers fewer a round since round 1 (26 to 14 in
-four rounds, one of which rose), the stage would not end within the eight
+check it against. At three markers fewer a round since round 1 (26 to 11 in
+five rounds, one of which rose), the stage would not end within the eight
 rounds that it allows. A release half of five and a half hours, with the
 compact's build (about 1 h 35 min), its sign-off runs (about 30 minutes)
 and its own checks, leaves the stage about three hours, some ten rounds at
 this pace, with nothing in these rounds to show that it ends by then.
-The marker files of rounds 0 to 5, written by ``eco/a1_rounds.tcl``, are in
+The marker files of rounds 0 to 6, written by ``eco/a1_rounds.tcl``, are in
 ``runs/r29_markers/``.
 
 So, after four attempts, the compact's A1 keeps release 1.3's method for

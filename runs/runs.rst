@@ -301,7 +301,7 @@ A dash means that the stage was not reached.
      - ``r28_a1_minimal_trials.rst``
    * - r29
      - 97c364f (compact build), 80e3e49 to a9c338c (A1 trials)
-     - the compact's bank 1 way-1 SRAM trunk carried no spacing rule; with the SRAM clock nets under the tree's rule (SRAM_CLOCK_RULE=1) the reissued compact (final.def 99f58d03) passes its clock tree check (27.2 / 30.1 ps) and signs off under the release bars; four attempts at the compact's A1 rounds (run r28's rules, room for the router, M4 to M7 only, first guides from the incremental global route) did not end within a release's time, the best at 40, 26, 20, 17, 20 and 14 markers in rounds 0 to 5; the compact's A1 keeps release 1.3's repair, whose trial (19bef6e7) signs off with 285 nets differing, 142 of them clock nets
+     - the compact's bank 1 way-1 SRAM trunk carried no spacing rule; with the SRAM clock nets under the tree's rule (SRAM_CLOCK_RULE=1) the reissued compact (final.def 99f58d03) passes its clock tree check (27.2 / 30.1 ps) and signs off under the release bars; four attempts at the compact's A1 rounds (run r28's rules, room for the router, M4 to M7 only, first guides from the incremental global route) did not end within a release's time, the best at 40, 26, 20, 17, 20, 14 and 11 markers in rounds 0 to 6; the compact's A1 keeps release 1.3's repair, whose trial (19bef6e7) signs off with 285 nets differing, 142 of them clock nets
      - +192.4 (compact 99f58d03), +192.8 (compact A1 by repair), SS
      - 0
      - +11.8 (compact, compact A1 by repair)
