@@ -29,7 +29,7 @@ export MODE_SDC_DIR := flow/constraints
 else ifeq ($(GRADE),900)
 BUILD := build/g900/flow
 ORFS_WORK := build/g900/orfs
-VARIANT_SDC := $(sort $(wildcard grade/900/*.sdc))
+VARIANT_SDC := $(filter-out %_shift.sdc,$(sort $(wildcard grade/900/*.sdc)))
 VARIANT_SYNTH := ABC_CLOCK_PERIOD_IN_PS=1111 SDC_FILE=$(CURDIR)/grade/900/genkwa_itp_flow.sdc
 VARIANT_ENV := GRADE=900 FLOW_SDC=grade/900/genkwa_itp_flow.sdc MODE_SDC_DIR=grade/900 CLOCK_TREE=balanced
 export MODE_SDC_DIR := grade/900
@@ -79,7 +79,9 @@ OPENROAD := env BUILD_DIR=$(BUILD) NUM_CORES=$(NUM_CORES) $(VARIANT_ENV) openroa
 DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
 RTL := $(sort $(wildcard rtl/*.v))
-SDC := $(sort $(wildcard flow/constraints/*.sdc))
+# Inputs of the layout stages and their reports. The shift mode's SDCs are read only by sign-off and the
+# hand-off views (handoff.mk), so a change to them redoes no layout stage.
+SDC := $(filter-out %_shift.sdc,$(sort $(wildcard flow/constraints/*.sdc)))
 COMMON := flow/scripts/common.tcl flow/scripts/libraries.tcl $(SDC) $(VARIANT_SDC)
 
 .PHONY: flow synth floorplan taps pdn scan gplace spares stitch place timing picture congestion ir do-synth \

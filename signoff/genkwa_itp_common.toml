@@ -41,8 +41,10 @@ output_ns = [0.0, 0.45]
 # Bus bits that the register file does not use
 [[allow]]
 what = "unread_input"
-names = ["ahb_htrans[0]", "ahb_hwdata[*]"]
-reason = "htrans[0] only tells SEQ from NONSEQ, which the slave treats alike; no register has more than two writable bits"
+# hwdata bits 2 to 31, one by one: CTRL and COMMAND read bits 0 and 1, which stay checked.
+names = ["ahb_htrans[0]",
+  "ahb_hwdata[2]", "ahb_hwdata[3]", "ahb_hwdata[4]", "ahb_hwdata[5]", "ahb_hwdata[6]", "ahb_hwdata[7]", "ahb_hwdata[8]", "ahb_hwdata[9]", "ahb_hwdata[10]", "ahb_hwdata[11]", "ahb_hwdata[12]", "ahb_hwdata[13]", "ahb_hwdata[14]", "ahb_hwdata[15]", "ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "htrans[0] only tells SEQ from NONSEQ, which the slave treats alike; no register has more than two writable bits, so hwdata bits 31:2 are never read"
 
 # Crossings
 [[crossing]]
