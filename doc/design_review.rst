@@ -233,8 +233,9 @@ run r10, timed at 1.111 ns (*Genkwa-ITP floorplan*, *900 MHz speed grade*).
        a 4 ns budget and a nine-cycle setup multicycle (9.999 ns) to the
        core_clk registers with hold at the same edge. Paths to fabric_clk
        registers keep the crossing bound.
-     - shift mode of ``genkwa_itp-900`` (setup and hold at 10 ns, every
-       corner), ``check-slvt``; run r12 records the fabric-flop bound that the
+     - shift mode of ``genkwa_itp-900`` (scan_en's setup and hold at 10 ns,
+       every corner; scan_mode held at 1 as a static test pin),
+       ``check-slvt``; run r12 records the fabric-flop bound that the
        first version of the exception broke
    * - G6
      - The bench's reference model searched its whole list of reachable

@@ -305,13 +305,13 @@ Constraints
 of port budgets and exceptions, and a file of scan chain ports, which three
 mode files combine:
 
-========================= ============ ==================================================
+========================= ============ ==============================================================
 File                      Clocks       Scan controls and scan ports
-========================= ============ ==================================================
+========================= ============ ==============================================================
 ``genkwa_itp_func.sdc``   1.25, 2.5 ns scan_en and scan_mode held at 0, scan ports untimed
-``genkwa_itp_shift.sdc``  10, 10 ns    held at 1, scan ports at 4 ns
+``genkwa_itp_shift.sdc``  10, 10 ns    scan_en free at 4 ns, scan_mode held at 1, scan ports at 4 ns
 ``genkwa_itp_flow.sdc``   1.25, 2.5 ns free, scan ports at 40% of their clock's period
-========================= ============ ==================================================
+========================= ============ ==============================================================
 
 The layout stages read ``genkwa_itp_flow.sdc``, so shift paths get the same
 repair as functional ones. Chains 0 to 14 are on core_clk and chain 15 on
@@ -616,7 +616,8 @@ that the slot counter bits reach, which A1 change 1 taps.
 The layout constraints leave scan_en free and give it 500 ps at the
 functional clock, so the scan enable pins can read up to 30 ps short at
 global route while the functional mode has over 100 ps of setup slack. The
-shift mode times them at 10 ns.
+shift mode times scan_en at 10 ns with its 4 ns budget and holds scan_mode
+at 1 as a static test pin.
 
 Routed ECO
 ----------

@@ -78,7 +78,8 @@ Both resets are active low and asynchronous, and each is synchronized by two
 flip-flops in its own domain. You may assert either reset alone. A core reset
 lets the fabric domain run on and aborts a pending snapshot or clear command.
 A fabric reset lets the core run on, and the core enables return to 1 within
-three core_clk cycles. The fill stage has no reset and keeps working through
+one fabric_clk cycle and three core_clk cycles of the synchronized fabric
+reset. The fill stage has no reset and keeps working through
 a core reset.
 
 ============================== ================================================
@@ -179,8 +180,8 @@ estimate. The worst setup path, from the bank 1 SRAM read to
 derate.
 
 There is no Liberty view of the shift mode. You time shift with the netlist,
-the SPEF and ``genkwa_itp_shift.sdc``, which holds ``scan_en`` and
-``scan_mode`` at 1.
+the SPEF and ``genkwa_itp_shift.sdc``, which times ``scan_en`` against both
+clocks with its 4 ns budget and holds ``scan_mode`` at 1.
 
 ============================== ============================== ===============
 Result at sign-off             Value                          Limit

@@ -30,7 +30,8 @@ scan_in        in  16    Scan chain inputs, one per chain
 scan_out       out 16    Scan chain outputs, one per chain
 ============== === ===== ==========================================================
 
-Until scan is stitched in the layout, ``scan_out`` is driven low.
+Each clock may run at any frequency up to its func-mode one, in any ratio to
+the other. Until scan is stitched in the layout, ``scan_out`` is driven low.
 
 Lookup ports (N = 0, 1, core domain)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -118,9 +119,10 @@ Lookup protocol
 
 A lookup is accepted at edge n when ``lookupN_valid`` and ``lookupN_ready``
 are both high at edge n. The PC and history are sampled at that edge only.
-``lookupN_ready`` is a register output. It is high when the port's two-entry
-request buffer will have a free entry in the next cycle, so a request that is
-presented while ready is high is always taken. Ready is low during the core
+``lookupN_ready`` is a register output. It is high in a cycle in which the
+port's two-entry request buffer holds at most one entry. An entry whose bank
+grant falls in that cycle still counts. A request that is presented while
+ready is high is always taken. Ready is low during the core
 reset and until the table initialization has finished (see *Reset*).
 
 Each accepted lookup gets exactly one response. Responses on one port come
@@ -220,7 +222,9 @@ holds at the end of its address phase:
 - ``ahb_haddr[1:0]`` is not zero,
 - the synchronized fabric reset is still asserted.
 
-Otherwise the response is OKAY. A write takes its data from ``ahb_hwdata`` at
+Otherwise the response is OKAY. A transfer whose address phase ends before
+the synchronized fabric reset asserts completes with OKAY after its wait
+state, even when the reset asserts in its data phase. A write takes its data from ``ahb_hwdata`` at
 the edge that ends the first data cycle and takes effect at that edge. A read
 returns its data in ``ahb_hrdata`` in the second data cycle. In every other
 cycle ``ahb_hrdata`` is zero. Reads of unmapped addresses return zero and
@@ -281,7 +285,8 @@ Bit  Name              Description
 ==== ================= ===============================================
 
 All STATUS bits are zero after a fabric reset, apart from INIT_DONE and
-CORE_IN_RESET, which follow the core within three fabric_clk cycles.
+CORE_IN_RESET, which a fabric reset does not change and which follow the core
+within three fabric_clk cycles.
 
 COMMAND (0x08)
 
@@ -290,6 +295,7 @@ Bit  Name      Description
 ==== ========= ===============================================================
 0    SNAPSHOT  Writing 1 starts a snapshot unless SNAPSHOT_BUSY is set
 1    CLEAR     Writing 1 clears the event counters unless CLEAR_BUSY is set
+31:2 reserved  Writes ignored
 ==== ========= ===============================================================
 
 A snapshot command clears SNAPSHOT_VALID and SNAPSHOT_ABORTED and sets
@@ -298,7 +304,8 @@ snapshot registers in one cycle. When the fabric sees the acknowledge,
 SNAPSHOT_BUSY falls and SNAPSHOT_VALID rises. A clear command clears
 CLEAR_ABORTED and sets CLEAR_BUSY. The core clears all eight counters in one
 cycle, and CLEAR_BUSY falls when the acknowledge returns. A command written
-with both bits set starts both. A command bit written while its busy bit is
+with both bits set starts both, and the snapshot may hold the counters from
+before the clear or the cleared ones. A command bit written while its busy bit is
 set is ignored. Since the request and its acknowledge each pass a two-flop
 synchronizer, a busy bit set by a command stays set at least until the third
 fabric_clk edge after the edge that ends the command's write data phase: a
@@ -335,7 +342,8 @@ Reset
 Each reset pin is asynchronous and is synchronized by two flip-flops in its
 own domain. The synchronized reset asserts two edges after the pin falls and
 deasserts two edges after the pin rises. Both clocks must run while either
-reset is asserted. Either pin must stay low for at least 8 fabric_clk cycles
+reset is asserted. Outside a reset either clock may stop. The other domain
+runs on, and a pending command completes once both clocks run. Either pin must stay low for at least 8 fabric_clk cycles
 and 16 core_clk cycles (20 ns in func mode). This length lets the reset reach
 every register through its synchronizer, and lets the other domain see the
 reset through its own synchronizer and return its side of each handshake to
@@ -353,12 +361,15 @@ are ignored and INIT_DONE is low. ``lookupN_ready`` rises in the cycle after
 the last initialization write.
 
 A lookup accepted before a core reset that has not been answered when the
-synchronized reset asserts is lost with its response. The fill stage is not
-affected.
+synchronized reset asserts is lost with its response. A response registered
+at the edge at which the synchronized reset asserts is still delivered. The
+fill stage is not affected.
 
 In the fabric domain, a core reset clears SNAPSHOT_VALID. A snapshot or clear
 command that is pending when the fabric sees CORE_IN_RESET is ended: its busy
-bit falls and its aborted bit is set. The core never takes a snapshot or
+bit falls and its aborted bit is set. A command written while the fabric
+sees CORE_IN_RESET is ended at once: its busy bit stays low and its aborted
+bit is set. The core never takes a snapshot or
 clears the counters because of a command that it had not acted on when its
 reset asserted.
 
@@ -367,7 +378,8 @@ Fabric reset
 
 A fabric reset returns CTRL and STATUS to their reset values and the slave to
 idle. The core keeps running. The enables the core sees move to their reset
-values (both 1) within three core_clk cycles of the synchronized fabric reset.
+values (both 1) within one fabric_clk cycle and three core_clk cycles of the
+synchronized fabric reset.
 A snapshot or clear command that the core has acted on before it sees the
 fabric reset completes in the core. One that it has not acted on is
 discarded. A command is acted on within 4 core_clk cycles after the edge that

@@ -157,9 +157,10 @@ tie).
 
 An update read is eligible when a queue's head is for this bank and the bank
 did not grant an update read in the previous cycle. When both queues' heads
-are eligible, the one at least half full goes first under rule 4, and
-otherwise a second round-robin pointer per bank alternates between the
-queues. A queue is half full when it holds at least
+are eligible and only one of them is at least half full, that one goes first
+under every rule. Otherwise a second round-robin pointer per bank, which
+starts at queue 0 and moves to the other queue whenever it decides between
+the two, picks the queue. A queue is half full when it holds at least
 ``(RESOLVE_QUEUE_DEPTH + 1) / 2`` entries.
 
 Rule 4 never displaces a lookup in a cycle before an update write, so a

@@ -2,8 +2,10 @@ Run r01: first synthesis and queue depth
 ========================================
 
 The queue depth ``RESOLVE_QUEUE_DEPTH`` is the block's sizing parameter. The
-requirements allow 8 to 20 entries and ask for the depth whose synthesized
-cell count comes nearest the 48,000-cell estimate. The RTL of commit
+requirements say: "Resolution queue depth drives area: 12 entries per port
+are planned and 8 to 20 are acceptable, which sets the burst absorbed before
+updates drop." The 48,000 cells of the plan are an estimate, not a target.
+The RTL of commit
 ``3298a32`` was synthesized with ORFS (``flow/config.mk``, slow corner, LVT,
 RVT and SLVT, ``-noabc``) at the two ends and at the planned depth.
 
@@ -30,9 +32,9 @@ logic is added to reach a size.
 Decision
 --------
 
-The depth is set to 20 (commit ``00eec84``), the allowed value nearest the
-estimate. A deeper queue also absorbs a longer burst of resolutions before
-updates are dropped. The bench passed at depth 20 (``signoff run --only
+The depth is set to 20 (commit ``00eec84``): it lies within the acceptable 8
+to 20, and of those depths it absorbs the longest burst of resolutions before
+updates drop, for 3,194 cells more than depth 8. The bench passed at depth 20 (``signoff run --only
 design,bench``: 2.0 predictions per cycle, largest conflict-free latency 6).
 The outline follows the synthesized area, so the core is smaller than the
 plan's 244 by 153 um (see ``doc/floorplan.rst``).

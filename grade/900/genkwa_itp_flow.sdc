@@ -21,7 +21,8 @@ source flow/constraints/genkwa_itp_scan.sdc
 # they would have repair spend SLVT cells and area on the 6,548 scan-enable pins. Here a path from them to
 # a core_clk flop gets the shift budget and nine core periods (9.999 ns, against the shift mode's 10 ns).
 # Hold stays at the same edge as without the exception (-hold 8), so hold repair still covers these
-# pins. Sign-off's shift mode times the same paths at 10 ns, setup and hold, at every corner.
+# pins. Sign-off's shift mode times the scan_en paths at 10 ns, setup and hold, at every corner, and holds
+# scan_mode at 1 as a static test pin.
 set scan_controls [get_ports {scan_en scan_mode}]
 set_input_delay {*}$core_outside -max 4000 $scan_controls
 set_input_delay {*}$core_outside -min 0 $scan_controls
