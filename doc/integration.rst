@@ -180,8 +180,9 @@ estimate. The worst setup path, from the bank 1 SRAM read to
 derate.
 
 There is no Liberty view of the shift mode. You time shift with the netlist,
-the SPEF and ``genkwa_itp_shift.sdc``, which times ``scan_en`` against both
-clocks with its 4 ns budget and holds ``scan_mode`` at 1.
+the SPEF and ``genkwa_itp_shift.sdc``, which times ``scan_en`` against core_clk
+with its 4 ns budget, bounds it to the fabric_clk flops as a crossing after
+those 4 ns, and holds ``scan_mode`` at 1.
 
 ============================== ============================== ===============
 Result at sign-off             Value                          Limit

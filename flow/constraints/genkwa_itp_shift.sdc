@@ -11,18 +11,14 @@ set_case_analysis 1 [get_ports scan_mode]
 source flow/constraints/genkwa_itp_ports.sdc
 
 # Scan enable
-# scan_en is left free, so that its network (the SE pin of every flop, behind the scan_en tree) has setup
-# and hold checks, and the functional inputs it selects for capture are timed too. The tester drives it
-# against both shift clocks with the interface's 4 ns budget, so each domain's flops are timed against
-# their own clock.
+# scan_en is left free, so that the SE pin of every flop, behind the scan_en tree, has a timing check, and
+# the functional inputs it selects for capture are timed too. The tester drives it on the core shift clock
+# with the interface's 4 ns budget, as the layout constraints do.
 set_input_delay {*}$core_outside -max 4000 [get_ports scan_en]
 set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
-set_input_delay {*}$fabric_outside -max 4000 -add_delay [get_ports scan_en]
-set_input_delay {*}$fabric_outside -min 0 -add_delay [get_ports scan_en]
-# A scan_en change launched against one clock and captured by the other domain's flops is the same tester
-# event that the capturing domain's own launch times, so the crossing pairs through scan_en are no paths.
-set_false_path -from [get_clocks core_clk] -through [get_ports scan_en] -to [get_clocks fabric_clk]
-set_false_path -from [get_clocks fabric_clk] -through [get_ports scan_en] -to [get_clocks core_clk]
+# The fabric flops that scan_en reaches keep the crossing bound inside the block, counted after the 4 ns
+# outside; as for every core to fabric path, the asynchronous clocks leave them no hold relation.
+set_max_delay -ignore_clock_latency [expr {4000 + $crossing_bound}] -from [get_ports scan_en] -to [get_clocks fabric_clk]
 
 # Scan chains
 set scan_core_budget 4000
