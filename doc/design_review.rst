@@ -476,8 +476,11 @@ change*) was broken against release 1.3's A1 stages and records.
        placement on, together with its A1, and the XOR report names the
        compact's md5. Each reissued database's record is to come from a
        trial that the release repeats byte for byte.
-     - run r27 (``runs/r27_compact_repeatability.rst``) and run r28; release
-       1.4 is still to be run
+     - run r27 (``runs/r27_compact_repeatability.rst``), run r28 and
+       release 1.4 (run r30), which repeated the compact (``99f58d03``) and
+       its A1 (``19bef6e7``) byte for byte and renewed their records from its
+       own databases; the grade, which keeps the tool's mirroring, did not
+       repeat (open)
    * - E5
      - Release 1.3 kept no stage-by-stage reference, and tests inside one
        session could not show a cause.

@@ -309,13 +309,34 @@ A dash means that the stage was not reached.
      - 0
      - 4,678 (compact, command)
      - ``r29_compact_tree_and_a1.rst``
+   * - r30
+     - 5295aab (build), 1be7508 (sign-off)
+     - release 1.4: the release's two halves from clean clones side by side; the shift mode times scan_en (4 ns against core_clk, the fabric flops within the crossing bound after it), whose 5.25 ns set_max_delay is over the limits' max_delay_ns, so every configuration gives SIGNOFF OPEN with that sdc item pending and SIGNOFF FAIL under the release bars; A0 (146d2619), A1 on A0 (7a3fe450, run r28's trial), the compact (99f58d03) and its A1 (19bef6e7, run r29's trial) repeated; the grade did not (d30baa96, two spare flops mirrored otherwise at placement)
+     - +107.7 (A0, A1), +19.5 (grade, 1.111 ns), +192.4 (compact), +192.8 (compact A1), SS
+     - 0
+     - +6.9 (A0, A1), +8.6 (grade), +11.8 (compact, compact A1)
+     - 0
+     - 0
+     - 4,693.2 (A0), 4,679.5 (grade), 4,678.0 (compact)
+     - ``r30_release.rst``
 
 Release history
 ---------------
 
-The status of the releases up to 1.2 as the README gave it when each was
-made, with the open items after release 1.2. Release 1.3 and the current
-status are in the README.
+The status of the releases up to 1.3 as the README gave it when each was
+made, with the open items after release 1.2. The current status is in the
+README.
+
+Release 1.3 is run r26 (``runs/r26_release.rst``): ``make signoff-compacts
+RELEASE=1`` and ``make signoff-blocks RELEASE=1``, each from a clean clone,
+built at ``c093149`` and signed off at the release commit ``99f5fbb``. All
+five configurations gave **SIGNOFF PASS** under the release bars (29 checks,
+30 for each A1), with the shift mode holding scan_en at 1. A0 (``146d2619…``),
+A1 (``7c681c8e…``) and the grade (``454aa467…``) gave release 1.2's
+``final.def`` byte for byte. The compact was reissued (``97d8c1b3…``) with
+the routed clock trim measured on the clock tree check's midpoints (run
+r24), and its A1 (``6b23ebb2…``) was cut from it. Every own check passed
+but A0's A1 metal check (145 pads, listed).
 
 Release 1.2 is run r23 (``runs/r23_release.rst``): one ``make signoff
 RELEASE=1`` from a clean clone built at commit ``316c6bf`` and signed off at
