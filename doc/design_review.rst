@@ -477,7 +477,7 @@ change*) was broken against release 1.3's A1 stages and records.
        compact's md5. Each reissued database's record is to come from a
        trial that the release repeats byte for byte.
      - run r27 (``runs/r27_compact_repeatability.rst``), run r28 and
-       release 1.4 (run r30), which repeated the compact (``99f58d03``) and
+       run r30, which repeated the compact (``99f58d03``) and
        its A1 (``19bef6e7``) byte for byte and renewed their records from its
        own databases; the grade, which keeps the tool's mirroring, did not
        repeat (open)

@@ -12,8 +12,8 @@ and the release run r10 (release 1.0, built at ``fdeec77``, signed off at
 that ``make handoff`` writes at that commit. Releases 1.1 (run r16) and 1.1.1
 (run r18, signed off at ``b2135c3``) rebuilt A0's and A1's ``final.def`` byte for byte, so
 their views come from the same databases; release 1.1.1 changes only the bench's reference
-model. Releases 1.2 to 1.4 rebuilt A0 byte for byte too; since release 1.4
-the shift mode times ``scan_en`` (*Timing views* below). Outline, pin and supply figures were read
+model. Releases 1.2 and 1.3 and run r30 rebuilt A0 byte for byte too; since run
+r30 the shift mode times ``scan_en`` (*Timing views* below). Outline, pin and supply figures were read
 from the A0 database itself.
 
 Outline and pins
@@ -190,7 +190,7 @@ Result at sign-off             Value                          Limit
 ============================== ============================== ===============
 Setup, func, SS / TT / FF      +107.7 / +302.8 / +364.6 ps    no negative
 Hold, func and shift, FF       +6.9 ps (SS +11.3, TT +9.8)    no negative
-Setup, shift, SS               +614.1 ps (release 1.4)        no negative
+Setup, shift, SS               +614.1 ps (run r30)            no negative
 Slew                           0.3091 ns at SS, 0.2222 ns     0.32 ns
                                at FF
 Port register skew             25.9 ps                        5% of period or
@@ -271,9 +271,9 @@ change fits the pads of every net it reroutes back to A0's M1
 (``eco/README.rst``). In run r09 the XOR is empty through M1, and M2 to M7
 and V1 to V6 differ.
 
-Release 1.4 (run r30) reissues A1 with a change made only where it is
-needed (``eco/README.rst``). Against release 1.3's A1 on A0 (``final.def``
-``7c681c8e…``), release 1.4's A1 (``7a3fe450…``, as run r28's trial) uses
+Run r30 rebuilt A1 with a change made only where it is needed
+(``eco/README.rst``). Against release 1.3's A1 on A0 (``final.def``
+``7c681c8e…``), run r30's A1 (``7a3fe450…``, as run r28's trial) uses
 the same 38 spares and logic, adds, moves and resizes no cell, and keeps
 every clock net as in A0: release 1.3's A1 had rewritten all 6,292 routing
 elements of the 130 clock nets with a non-default rule without that rule
@@ -284,9 +284,10 @@ against A0 has no area farther than 2 um from a changed net's wire. Port
 timing stays that of A0 (setup +107.7 ps at SS, hold +6.9 ps at FF). The
 compact is reissued too, with its SRAM clock nets under the tree's spacing
 rule (run r29), and its A1 with it (*Revision A1 of the compact*). No
-database of release 1.4 passes the release bars, since the shift mode's
+database of run r30 passes the release bars, since the shift mode's
 ``scan_en`` bound is over a sign-off limit (*Genkwa-ITP README*, *Open
-items*); release 1.3's databases are the last that do.
+items*), so no release is tagged from them; release 1.3's databases are the
+last released.
 
 Hand-off files
 --------------
@@ -358,7 +359,7 @@ Power on the workload, TT       57.87 mW                       64.95 mW
 Static IR drop, VDD / VSS       1.89% / 1.54%                  1.97% / 1.71%
 =============================== ============================== ==============================
 
-Release 1.4 reissues the grade (run r30, ``final.def``
+Run r30 gave a new grade database (``final.def``
 ``d30baa9660811417ae1f1d43c7059c4e``), since its build no longer repeats
 release 1.3's (*Genkwa-ITP README*, *Open items*). Its figures in the table
 become: setup +19.5 / +213.2 / +272.3 ps at SS / TT / FF, hold +8.6 ps at FF,
@@ -454,7 +455,7 @@ new. The compact's route does not repeat from one clean build to the next
 (*Genkwa-ITP README*, *Open items*), so take the views of the release you
 integrate, not a rebuild.
 
-Release 1.4 reissues the compact again (run r30, ``final.def``
+Run r30 built the compact again (``final.def``
 ``99f58d036f57911340b327d55595cc53``): its placement and tree stages mirror
 cells in name order, so its build now repeats (runs r27 and r29), and the
 nets from each SRAM's clock pin up to the tree take the tree's spacing rule
@@ -475,7 +476,7 @@ are the compact's. Use the compact A1's own Liberty, SPEF and netlist. Its
 views come from ``make handoff-a1 OUTLINE=compact`` into
 ``build/handoff/compact_a1``, with the XOR report (``a1_xor.txt``, which
 names the compact's database by md5) and the ECO scripts; run r26 wrote
-all nineteen files. Release 1.4 cuts it from that release's compact
+all nineteen files. Run r30 cut it from that run's compact
 (``final.def`` ``19bef6e7cbacbafa6dc02fe1d3c480e9``, run r30). Its figures:
 setup +192.8 ps at SS, hold +11.8 ps at FF, reserve consumed on the
 second_valid registers 126.5 / 114.4 ps, clock skew 27.1 / 30.2 ps at SS /

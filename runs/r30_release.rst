@@ -1,25 +1,28 @@
-Run r30: release 1.4, with scan_en timed in the shift mode
-==========================================================
+Run r30: the five builds signed off again, with scan_en timed in shift
+======================================================================
 
-Run r30 is release 1.4: ``make signoff-compacts RELEASE=1`` (the compact and
-its A1) and ``make signoff-blocks RELEASE=1`` (A0, A1 and the 900 MHz
-grade), each in a clean clone with ``build/`` on an empty folder of its own,
-side by side, eight threads a build. Both halves started at 08:29 at commit
-``5295aab``. At 08:51, during the global routes, both clones moved to
-``1be7508``, which changes the shift SDCs, ``signoff/pending`` and documents
-only. Since this release the shift SDCs are no input of a layout stage
-(``SDC`` in the ``Makefile``), so the move redid no stage, and the hand-off
-views and every sign-off run read the new shift SDC.
+Run r30 signs off every database again after the shift mode's constraints
+changed, by the release's procedure: ``make signoff-compacts RELEASE=1``
+(the compact and its A1) and ``make signoff-blocks RELEASE=1`` (A0, A1 and
+the 900 MHz grade), each in a clean clone with ``build/`` on an empty folder
+of its own, side by side, eight threads a build. Both halves started at
+08:29 at commit ``5295aab``. At 08:51, during the global routes, both clones
+moved to ``1be7508``, which changes the shift SDCs, ``signoff/pending`` and
+documents only. Since ``9e968cd`` the shift SDCs are no input of a layout
+stage (``SDC`` in the ``Makefile``), so the move redid no stage, and the
+hand-off views and every sign-off run read the new shift SDC. The hand-off
+shift SDCs carry scan_en's input delays and its 5,250 ps (grade 5,111 ps)
+bound, and hold only scan_mode by case analysis.
 
-The release also carries the new shift-mode constraints. Before them the
-shift mode held ``scan_en`` at 1 by case analysis, so the timer started no
-path there and none of the 6,548 SE pins had a setup or hold check in any
-sign-off run.
+No release is tagged from this run, since the release bars fail on the open
+item below. Before these constraints the shift mode held ``scan_en`` at 1 by
+case analysis, so the timer started no path there and none of the 6,548 SE
+pins had a setup or hold check in any sign-off run.
 
 The shift mode's scan_en
 ------------------------
 
-Two forms were tried with ``signoff run --early`` on this release's A0
+Two forms were tried with ``signoff run --early`` on this run's A0
 placement (``9_place.odb``) before the hand-off views and sign-off runs:
 
 1. ``scan_en`` timed against both clocks (``-add_delay``), each domain's
@@ -83,16 +86,16 @@ repair route, took 2,002 s.
 
 The grade does not repeat release 1.3's database (``454aa467…``). A second
 build of the grade to its global route from release 1.3's commit
-``99f5fbb``, on the same machine during this release, gave the same DEFs as
-this release's build from ``2_floorplan`` to ``8_stitch`` (the stage
+``99f5fbb``, on the same machine during this run, gave the same DEFs as
+this run's build from ``2_floorplan`` to ``8_stitch`` (the stage
 manifest, ``scripts/stage_manifest.sh``) and differed from ``9_place`` on:
 two spare flops are mirrored otherwise (``spare_45_flop1`` ``N`` against
 ``FN``, ``spare_6_flop0`` ``S`` against ``FS``). The placement's mirroring
 follows object addresses, as on the compact in run r27, and the grade keeps
 the tool's step, so two builds of one commit differ. No stage manifest of
 release 1.3's grade is on this machine or in the repository, so the stage at
-which release 1.4's build left it is not known. The grade's tree stage did not even the flops out as
-A0's did in run r28 (its ``10_cts`` and ``11_grt`` differ too). Release 1.4 reissues the grade; its flow timing at SS
+which run r30's build left it is not known. The grade's tree stage did not even the flops out as
+A0's did in run r28 (its ``10_cts`` and ``11_grt`` differ too). Run r30's grade is a new database; its flow timing at SS
 reads +19.5 ps (core_clk) against +39.0 ps in release 1.3.
 
 Sign-off
@@ -178,7 +181,7 @@ then A0's (to 11:10), A1's stage to 12:12, the three release runs from about
 beside the two detailed routes from 08:52 to 09:31 and passed all 19 steps.
 
 The layout pictures ``runs/g900_routed.png``, ``runs/compact_routed.png`` and
-``runs/compact_a1_routed.png`` are now this release's (``make
+``runs/compact_a1_routed.png`` are now this run's (``make
 picture_final``); A0's and A1's are unchanged.
 
 Not run or open

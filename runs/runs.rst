@@ -311,7 +311,7 @@ A dash means that the stage was not reached.
      - ``r29_compact_tree_and_a1.rst``
    * - r30
      - 5295aab (build), 1be7508 (sign-off)
-     - release 1.4: the release's two halves from clean clones side by side; the shift mode times scan_en (4 ns against core_clk, the fabric flops within the crossing bound after it), whose 5.25 ns set_max_delay is over the limits' max_delay_ns, so every configuration gives SIGNOFF OPEN with that sdc item pending and SIGNOFF FAIL under the release bars; A0 (146d2619), A1 on A0 (7a3fe450, run r28's trial), the compact (99f58d03) and its A1 (19bef6e7, run r29's trial) repeated; the grade did not (d30baa96, two spare flops mirrored otherwise at placement)
+     - the release's two halves from clean clones side by side, not tagged as a release; the shift mode times scan_en (4 ns against core_clk, the fabric flops within the crossing bound after it), whose 5.25 ns set_max_delay is over the limits' max_delay_ns, so every configuration gives SIGNOFF OPEN with that sdc item pending and SIGNOFF FAIL under the release bars; A0 (146d2619), A1 on A0 (7a3fe450, run r28's trial), the compact (99f58d03) and its A1 (19bef6e7, run r29's trial) repeated; the grade did not (d30baa96, two spare flops mirrored otherwise at placement)
      - +107.7 (A0, A1), +19.5 (grade, 1.111 ns), +192.4 (compact), +192.8 (compact A1), SS
      - 0
      - +6.9 (A0, A1), +8.6 (grade), +11.8 (compact, compact A1)
