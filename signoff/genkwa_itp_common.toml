@@ -79,3 +79,10 @@ scheme = "qualified"
 from = ["u_events.counter_snapshot_q", "u_events.reserved_snapshot_q", "u_events.status_snapshot_q"]
 to = ["u_ahb_regs.hrdata_q"]
 reason = "the snapshot holding register is stable while SNAPSHOT_VALID, which follows the synchronized acknowledge, lets it into the read data"
+
+# Forced update reads across core resets: both ports stream into bank 0 against a half-full queue, a core
+# reset lands in that contention, and the arbitration after each reset is checked cycle by cycle
+[[extra_bench]]
+top = "genkwa_itp_forced_read_tb"
+files = ["tb/models/fakeram_256x128.v", "tb/itp_model.sv", "tests/bench/genkwa_itp_forced_read_tb.sv"]
+plusargs = ["+seed=1", "+seed=2"]

@@ -105,6 +105,21 @@ run_case() {
             fi
             expect_failure $name "FAULT lookup0_resp_valid is x" scripts/sim_x_reset.sh "$build/$name/rtl" "$build/$name/sim"
             ;;
+        bench_starve_count_unreset)
+            # Drop the reset of the starvation counter of the banks: the bench of forced update reads across
+            # core resets must fail
+            mkdir -p "$build/$name"
+            rm -rf "$build/$name/rtl"
+            cp -r rtl "$build/$name/rtl"
+            sed -i '/if (reset) begin/,/end else begin/{/starve_count_q <= 3.d0;/d}' "$build/$name/rtl/itp_bank.v"
+            if [ "$(diff rtl/itp_bank.v "$build/$name/rtl/itp_bank.v" | grep -c '^<')" != 1 ]; then
+                echo "case $name: the RTL edit did not remove exactly one line"
+                wrong=$((wrong + 1))
+                return
+            fi
+            expect_failure $name "BENCH FAIL at .*bank arbitration differs from every reading of the rules" \
+                scripts/forced_read_bench.sh "$build/$name/bench" "$build/$name/rtl"
+            ;;
         x_reset_a1_second_valid)
             # The reset check on the A1 sources (check-x-reset-a1): the patches applied to a copy, then the
             # reset of lookupN_resp_second_valid dropped from the patched lookup port
@@ -188,7 +203,7 @@ run_case() {
 
 all=(floorplan_pin_east floorplan_macro_unmirrored floorplan_cell_in_keepout floorplan_wire_m8 scan_unstitched
      spares_slvt spares_group_removed slvt_over_cap
-     x_reset_unreset_flop x_reset_a1_second_valid scan_shift_enable_low port_clocks_no_tree model_order_limit
+     x_reset_unreset_flop bench_starve_count_unreset x_reset_a1_second_valid scan_shift_enable_low port_clocks_no_tree model_order_limit
      a1_locality_clock_taper a1_locality_unreleased_net a1_locality_far_neighbour)
 [ -f "$source_db" ] || { echo "missing $source_db"; exit 1; }
 for name in "${@:-${all[@]}}"; do
