@@ -506,6 +506,9 @@ slvt_over_cap               every third LVT or RVT logic cell swapped to   ``CHE
                             SLVT                                           27.81% of the standard cells, above 25%``
 x_reset_unreset_flop        RTL copy without the reset of                  ``CHECK x_reset FAIL: lookup0_resp_valid is x at
                             ``resp_valid_q``                               20.001 ns``
+bench_starve_count_unreset  RTL copy without the reset of                  ``CHECK forced_read_bench FAIL: BENCH FAIL at
+                            ``starve_count_q`` in ``itp_bank.v``, run      786.250 ns (core edge 629): bank arbitration
+                            with ``scripts/forced_read_bench.sh``          differs from every reading of the rules``
 x_reset_a1_second_valid     the A1 sources (``scripts/a1_source.sh``,      ``CHECK x_reset FAIL: lookup0_resp_second_valid is x
                             both change patches) without the reset of      at 20.001 ns``
                             ``resp_second_valid_q``
@@ -710,3 +713,57 @@ snapshot command (``itp_ahb_regs.v:111``) by a command repeated two and three
 fabric cycles after the first, and the weakest-slot search
 (``itp_bank.v:412`` and ``:415``) by weakest-slot patterns under every order
 of distinct counters and every set of tied minimums.
+
+Starvation count across a core reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With the reset of ``starve_count_q`` dropped (``itp_bank.v``, line 124, made
+an empty statement), every run of the main bench passes. A bank then keeps
+through a core reset the count of contention cycles that it had reached, so
+its first forced update read after the reset comes early. That shows at the
+ports only when a core reset meets a bank that is counting forced-read
+contention and the first update read of that bank after the reset is again a
+forced one. The main bench's core resets in mid-traffic (run ``core_reset``)
+spread lookups over both banks with light resolution traffic, and its
+forced-read contention (run ``latency``) has no reset, so no run of it meets
+that case.
+
+The main bench (``tb/``) is locked for sign-off, so the test is a second
+bench of the same top, ``tests/bench/genkwa_itp_forced_read_tb.sv`` (top
+``genkwa_itp_forced_read_tb``). The sign-off command runs it in its coverage
+and mutants checks (``[[extra_bench]]`` in ``signoff/genkwa_itp_common.toml``,
+runs ``+seed=1`` and ``+seed=2``, so for all five configurations). Under the
+command's rules an extra bench does not count at a release, where the
+mutants are judged by the main bench alone.
+
+Both lookup ports stream requests into bank 0 while a burst of 20
+resolutions on port 0 fills queue 0 past half. The reference model's twelve
+arbitration readings (``tb/itp_model.sv``) step with every cycle, seeing from
+the responses which port the bank granted three cycles earlier, and the run
+fails when every reading is refuted. The readings start from a count of zero
+after each core reset, as *Genkwa-ITP specification*, section
+*Arbitration*, states. Such contention forces an update read every nine
+cycles, and the count is zero in two consecutive cycles of the nine. Three
+trials each let a core reset pin fall in that contention, 40, 43 and 46
+cycles after the burst began, so at least two resets meet a count that is
+not zero; after the walker the same contention starts again. A fourth trial
+runs to the end of the burst and requires all 11 forced reads that bring the
+queue below half. Each trial before a reset also requires two forced reads
+before the pin falls.
+
+Results, at commit ``53eaadb`` with Verilator 5.046 on this machine:
+
+- On the RTL the bench passed with seeds 1 to 8 at 1.25 and at 1.111 ns.
+- On the copy without the reset it failed all sixteen in the first trial
+  after a reset, at core edge 629 (1.25 ns) or 633 (1.111 ns), with all
+  twelve readings refuted. The case ``bench_starve_count_unreset`` under
+  *Broken inputs* repeats this in CI.
+- A copy of the bench with one reset, at a chosen number of cycles after the
+  burst (not kept in the project), showed the phase argument: on the copy
+  without the reset it failed for 10 of the offsets 38 to 49 and passed at
+  44 and 45, where the count is zero, at both clocks. The trials use 40, 43
+  and 46, all of which fail it.
+- The same copy on the RTL passed at every offset from 31 to 60 and failed
+  at 30 with ``bench: the contention forced fewer than two update reads
+  before the reset``, so the premise check fails when its premise does not
+  hold.

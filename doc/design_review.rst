@@ -127,8 +127,12 @@ Second review
        reached, the queue fills and every later resolution is dropped.
      - medium
      - A 3-bit counter per bank forces an update read of a half-full queue
-       ahead of waited lookups on every eighth cycle of such contention.
-     - ``starvation``
+       ahead of waited lookups on the eighth counted cycle of such
+       contention, which is one cycle in nine, since the cycle after an
+       update read is not counted.
+     - ``latency`` (streaming against a half-full queue); across core
+       resets, the forced-read bench
+       (``tests/bench/genkwa_itp_forced_read_tb.sv``)
    * - 3
      - A transfer whose address phase ends in the last cycle of the
        synchronized fabric reset is neither taken nor answered correctly.

@@ -175,8 +175,9 @@ therefore counts, in a 3-bit saturating counter, the cycles in which both
 ports request it and an eligible update read of a half-full queue is not
 granted. When the counter is 7 and the same holds again, the update read is
 granted under rule 2. The counter returns to zero whenever the bank grants
-an update read. Rule 2 applies only while both ports compete for the bank, so
-it never delays a lookup that meets no other lookup.
+an update read, and a core reset sets it to zero. Rule 2 applies only while
+both ports compete for the bank, so it never delays a lookup that meets no
+other lookup.
 
 Initialization
 --------------
