@@ -767,3 +767,13 @@ Results, at commit ``53eaadb`` with Verilator 5.046 on this machine:
   at 30 with ``bench: the contention forced fewer than two update reads
   before the reset``, so the premise check fails when its premise does not
   hold.
+- ``signoff run signoff/genkwa_itp.toml --only coverage,mutants -j 4 --out
+  build/signoff/mutants39`` at ``53eaadb`` built both benches, passed both
+  runs of the second bench with no mutant on, and gave the draw and the
+  figures of *Mutants run* above: 29 of 30 caught (one more proved
+  equivalent), 19 of 20 in control logic, the same two survivors, and 369 of
+  369 lines and 169 of 169 branches. The lost reset of the starvation count
+  is not in that draw. The command notes that each figure holds for the main
+  bench alone as well.
+- The bench check of the command (``--only lock,design,bench``, run
+  ``bench39b``) runs the main bench only; it passed its 12 runs.
