@@ -753,7 +753,9 @@ before the pin falls.
 
 Results, at commit ``53eaadb`` with Verilator 5.046 on this machine:
 
-- On the RTL the bench passed with seeds 1 to 8 at 1.25 and at 1.111 ns.
+- On the RTL the bench passed with seeds 1 to 8 at 1.25 and at 1.111 ns,
+  and ``scripts/forced_read_bench.sh`` (seed 1, 1.25 ns) passed on the A1
+  sources that ``scripts/a1_source.sh`` makes with both change patches.
 - On the copy without the reset it failed all sixteen in the first trial
   after a reset, at core edge 629 (1.25 ns) or 633 (1.111 ns), with all
   twelve readings refuted. The case ``bench_starve_count_unreset`` under
